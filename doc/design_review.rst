@@ -1,0 +1,140 @@
+Saltpeter-FBC design review
+===========================
+
+The plan was reviewed against the requirements from three sides: ordinary
+operation, limits and errors, and the budgets. Each fault below was shown with
+a concrete case worked through the plan. The last two rows came from a second
+reading of the reset cases. Every row's fix is in the design, and none eases a
+requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Counters on ``cfg_clk`` lose counts. At full load a block ends every
+       3.75 ns, and a crossing carries at most one event per 5 ns cycle.
+     - serious
+     - Count on ``clk`` behind a clock gate, and read through a snapshot
+       under a request/acknowledge handshake.
+     - ``+test=registers``, ``+test=workload`` (counts against the model)
+   * - R2
+     - A block's words are complete before its mode is known, while the next
+       block's words are being built. One word register per encoder sends a
+       mix of two blocks.
+     - serious
+     - Each encoder keeps the words of every undecided block, and the packer
+       selects the words of the block whose mode it holds.
+     - ``+test=alternating``
+   * - R3
+     - Five word slots at L = 16 and one credit register hold 21 cycles for
+       five blocks, 4.2 cycles a block.
+     - serious
+     - Queue depth ceil((L + 4 + r) / 4), six words, computed from the
+       pipeline.
+     - ``+test=workload`` (exactly 4.0 cycles a block)
+   * - R4
+     - With ``out_ready`` 1, 0, 1, 1 and a sender that advances on last
+       cycle's ready, beat 1 is skipped and beat 2 repeated.
+     - serious
+     - Current-beat and next-beat registers at the east pins, selected by the
+       live ``out_ready``.
+     - ``+test=backpressure``
+   * - R5
+     - A reset with a word half sent leaves the beat counter behind a closed
+       gate, so ``out_last`` comes on the wrong beat afterwards.
+     - serious
+     - The synchronized reset is ORed into every clock-gate enable.
+     - ``+test=resets``, four-state simulation from a random start
+   * - R6
+     - A plain two-flop synchronizer lets three pixel beats in after
+       ``rst_n`` falls, and without a clock the handshake outputs keep a
+       random value.
+     - serious
+     - Synchronizers assert at once and release on the clock, and the
+       synchronized resets force ``pix_ready``, ``out_valid`` and ``cfg_ack``
+       low directly.
+     - ``+test=resets``, four-state simulation with the clock stopped
+   * - R7
+     - After a core reset alone the core's mask differs from the register, and
+       a mask crossing bit by bit can show 1010 between 1011 and 1100.
+     - serious
+     - The mask crosses as held data announced by a toggle, is sent again
+       when either domain leaves reset, and applies from a tile's first read.
+     - ``+test=registers``, ``+test=resets``
+   * - R8
+     - A north leg of 272 um on M5 takes about 200 ps of wire delay, and the
+       tree comes to more than 350 ps at SS.
+     - serious
+     - North leg on M7, strong trunk buffers from a clock-buffer list, LVT
+       flops, one buffer level below each gate.
+     - project clock-tree script at SS, sign-off timing
+   * - R9
+     - At 12 lanes a 16-sample row does not split evenly and 64/12 is not a
+       whole number of cycles.
+     - minor
+     - Only 8 and 16 lanes, held by an elaboration assertion.
+     - elaboration assertion on ``LANES``
+   * - R10
+     - With no sideband, a producer that resumes mid-tile after a core reset
+       shifts every later tile.
+     - minor
+     - A core reset drops partial tiles and words, and producer and receiver
+       restart at a boundary (interface specification, section Resets).
+     - ``+test=resets``
+   * - R11
+     - With the first read three cycles after the last write and a registered
+       ``pix_ready``, the set's refill is seen a cycle late, 257 cycles a
+       tile.
+     - minor
+     - First read in the cycle after the last write, and the refill check
+       counts a read issued in the same cycle.
+     - ``+test=workload`` (4.0 cycles a block)
+   * - R12
+     - A 256-bit SRAM word is an eighth of a row, not a row.
+     - minor
+     - Address 8 (y div 4) + (x div 4) in SRAM y mod 4.
+     - ``+test=distinct``
+   * - R13
+     - The first outline, from unscanned flops, starts at 60% instead of 54%.
+     - minor
+     - Outline about 144 x 288 um from the estimate with scan flops, fixed by
+       the first scanned netlist.
+     - project utilization script at the first placement
+   * - R14
+     - Over the west column M1 to M4 are blocked and M5 and M7 run north and
+       south, so pixel pins on other layers cannot reach the logic.
+     - minor
+     - Pixel pins on M6, M6 straps kept off their span, input register about
+       45 um from the pins.
+     - floorplan check of pin sides and layers, sign-off timing of
+       ``pix_*``
+   * - R15
+     - ``out_ready`` through the queue's read multiplexer leaves about 30 ps
+       of its 439.5 ps inside the block.
+     - minor
+     - ``out_ready`` only selects between the two beat registers (R4).
+     - sign-off timing of ``out_ready``, ``+test=backpressure``
+   * - R16
+     - A register-port reset alone clears the toggle flop, which looks like a
+       mask announcement. Reset-tree skew clears the toggle and some mask bits
+       at one edge and the rest later, so the core loads a mixed mask.
+     - serious
+     - While the synchronized register-port reset is asserted the core keeps
+       its mask and ignores the toggle. The toggle path is one stage longer,
+       and the stored toggle is realigned before the resend is accepted.
+     - ``+test=resets``
+   * - R17
+     - A core reset while a counter read's acknowledge is crossing clears the
+       snapshot, whose gate the reset forces open, at a ``clk`` edge while
+       ``cfg_clk`` samples it.
+     - serious
+     - The snapshot is left out of the core reset and of its gate's reset
+       term and loads only for a request, and the minimum core reset
+       outlasts a capture under way.
+     - ``+test=resets``

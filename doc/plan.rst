@@ -1,0 +1,487 @@
+Saltpeter-FBC plan
+==================
+
+Saltpeter-FBC (``fbc``) is a fixed-ratio 2:1 compressor for HDR frame
+buffers. It takes 32x32-pixel tiles of RGBA half-float pixels from the display
+pipe, codes every 4x4 block (1024 bits) as one 512-bit word in the best of four
+modes, and sends the words toward LPDDR5X. It is one flat ASAP7 block at
+1066.67 MHz (0.9375 ns) with about 50,000 placed cells and eight
+``fakeram7_64x256`` SRAMs. What is seen at the ports and registers, including
+the arithmetic of the modes, is given in the interface specification. This
+page covers how the block is built: its units, pipeline, clocks, floorplan,
+power grid and clock tree, and the targets it is measured against.
+
+Design
+------
+
+Pixels arrive four a beat in raster order. Each beat is written into the tile
+buffer, and once a tile is complete its 64 blocks are read one block a read.
+Every block goes through the range analyzer and then, a row of 16 samples a
+cycle, through four candidate encoders side by side. Each encoder reconstructs
+what it coded and accumulates the error. The mode decision picks the allowed
+mode with the least error, the packer selects that mode's word, and the output
+queue sends it as four 128-bit beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Contents
+   * - Input stage
+     - pixel register, clamp of infinities and NaNs, beat and row counters,
+       ``pix_ready`` register
+   * - Tile buffer
+     - two sets (A, B) of four SRAMs, one tile a set, the write address
+       logic, the read set multiplexer and the 1024-bit block register
+   * - Range analyzer
+     - per channel the largest exponent, the smallest and largest
+       sign-ordered value, and the largest exponent of each 2x2 quad
+   * - Encoders 0 to 3
+     - 16 lanes each, quantize, round, reconstruct and take the absolute
+       difference; each keeps the words of every block whose mode is not yet
+       known
+   * - Error and decision
+     - a lane error tree and a 22-bit block accumulator per encoder, the
+       applied mode mask, the compare into the registered mode, the four
+       32-bit block counters
+   * - Packer and output queue
+     - the 512-bit select steered by replicated copies of the mode, the
+       queue of word slots, the current-beat and next-beat registers at the
+       east pins
+   * - Register port
+     - the ``cfg_clk`` request/acknowledge logic, ``MODE_MASK``, the counter
+       snapshot, the crossings to and from ``clk``
+
+Pipeline and latency
+--------------------
+
+Cycles count from the SRAM read of a block (cycle 0). The block register is
+loaded at the next edge, and the block path takes a fixed number of cycles
+from there to the chosen word. The word then passes the output queue and
+reaches the beat registers at the east pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - 0
+     - read of one set's four SRAMs at one address; an output queue slot is
+       reserved for the word
+   * - 1
+     - read data through the set multiplexer into the block register
+   * - 2 to 3
+     - range analysis into the parameter register; the block moves into the
+       encoders' own input registers
+   * - 3 to 6
+     - one row of 16 samples a cycle enters each encoder
+   * - 4 to 12
+     - lane pipeline, error trees and block accumulation
+   * - 13
+     - four registered error sums, then the compare into the registered mode
+   * - 14
+     - the chosen word leaves the packer; the block is counted in its mode
+   * - 15
+     - the word is written into the output queue
+   * - 16
+     - first beat in the output beat register, ``out_valid`` high
+
+The latency from read to first beat is therefore L = 16 cycles, against the
+limit of 24. The spare cycles are kept for long paths found at placement, but
+each one spent deepens the output queue below. Every pipeline register sits
+behind a clock gate whose enable is the stage's valid, so a stage that holds
+no block draws no clock power.
+
+Output queue depth
+------------------
+
+The reader issues a block only when a word slot in the output queue is free,
+so nothing after the SRAM read ever stalls. A slot is taken at the read and
+returns when the word's last beat has left and the credit has reached the
+reader, which is L + 4 + r cycles later. Here r = 1 is the register in the
+credit return. At one read every 4 cycles the queue must hold
+ceil((L + 4 + r) / 4) words.
+
+With L = 16 and r = 1 a slot is held for 16 + 4 + 1 = 21 cycles. Reads at
+cycles 0, 4, 8, 12, 16 and 20 are all in flight before the first slot comes
+back at cycle 21, so the read at cycle 24 finds it free with six slots
+(ceil(21/4) = 6, or 3,072 bits of storage). With five slots the read at cycle
+20 would wait until 21, and every five blocks would take 21 cycles (4.2 a
+block). The depth is a parameter computed from L and r, so a change of the
+pipeline changes it with them.
+
+Tile buffer and throughput
+--------------------------
+
+Row y of a tile is stored in SRAM y mod 4 of its set, at address
+8 (y div 4) + (x div 4), and each 256-bit word holds four pixels (an eighth
+of a row). A pixel beat writes one SRAM. A block read presents the same
+address to all four SRAMs of a set and gets the block's four rows in one
+cycle.
+
+A block takes 4.0 cycles at 16 lanes because all three ends of the block
+carry a block in four cycles: four pixel beats in, 64 samples at 16 a cycle
+through each encoder, four code-word beats out. The buffer keeps that rate
+across tile boundaries with two rules.
+
+- The reader issues a tile's first read in the cycle after its last write.
+- The writer may write into a set from the cycle after the last block read
+  of the tile stored in it, and its check counts a read issued in that same
+  cycle.
+
+Take a tile whose last beat is accepted at edge T. Its last write is at
+T + 1, its first read at T + 2, and its last read at T + 2 + 63 x 4 = T + 254.
+The next tile goes to the other set, and the tile after that returns to this
+set with its first write at T + 258. The set is free from T + 255, so a
+sustained stream runs at one beat a cycle with three cycles to spare, and a
+read and a write never meet in one set. The workload run measures exactly
+4.0 cycles a block.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Clock
+     - Period (func, shift)
+     - Domain
+   * - ``clk``
+     - 0.9375 ns, 10 ns
+     - everything except the register port
+   * - ``cfg_clk``
+     - 5 ns, 10 ns
+     - register port, asynchronous to ``clk``
+
+Every single-bit crossing goes through one two-flop synchronizer wrapper.
+Each reset pin has its own synchronizer in its domain, built from
+``DFFASRHQNx1`` flops, which asserts at once and releases on the clock. These
+two are the only flops with an asynchronous reset, since the ASAP7 scan flops
+have none, and they are kept off the scan chains. Every other flop resets
+synchronously. The synchronized core reset forces ``pix_ready`` and
+``out_valid`` low through an AND gate, and the synchronized register-port
+reset does the same to ``cfg_ack``, so no port accepts a transfer from the
+moment its reset pin falls, even with the clock stopped.
+
+The synchronized reset is also ORed into the enable of every clock gate in
+its domain. Without it, a reset that arrives while the output queue is
+stalled would leave the beat counter and pointers behind closed gates. The
+minimum reset lengths, which cover the synchronizers, this reset pipeline and
+the gate latches, are given in the interface specification, section Resets.
+
+The mode mask lives in a ``cfg_clk`` register and crosses to the core as held
+data announced by a toggle. The core copies it into a pending register when
+the toggle changes and applies it from the first block read of the next tile,
+so no tile sees two masks. The four-phase handshake keeps the register
+unchanged for many ``clk`` cycles after each toggle, longer than the toggle's
+synchronizer. The mask is sent again when either domain leaves reset. For
+the core's reset, the port sees the release through a synchronizer and flips
+the toggle. That takes at most about four ``cfg_clk`` cycles and a few
+``clk`` cycles (under 30 ``clk`` cycles), while the first tile after the reset
+cannot be read before 258 cycles have passed.
+
+A register-port reset needs more care, because it clears the toggle flop and
+the mask bits at once, and skew in the reset tree can let the core see the
+cleared toggle as an announcement while only some mask bits are cleared. The
+core therefore brings the register-port reset into ``clk`` through its own
+synchronizer and, while that is asserted, keeps its mask and ignores the
+toggle. The toggle path has one stage more than that synchronizer, so the
+reset is always seen first, and the core's stored copy of the toggle is
+realigned during the reset, so only the resend after the release loads a
+mask.
+
+The block counters count on ``clk``, because at full load blocks complete
+faster than ``cfg_clk`` could count them. A counter read asks the core for a
+snapshot under a request/acknowledge handshake. The core copies the counter
+into a 32-bit snapshot register, and the acknowledge crosses back only after
+that. The snapshot register is not reset by the core reset, and its gate's
+enable has no reset term, so it is loaded only for a request and never
+changes while the register port samples it. The minimum core reset also
+outlasts a capture that is under way. While the core is in reset a waiting
+read simply waits.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 18 40
+
+   * - Mode
+     - Clocks
+     - ``scan_en``
+     - Resets
+   * - func
+     - ``clk`` 1066.67 MHz, ``cfg_clk`` 200 MHz
+     - 0
+     - as in the interface specification
+   * - shift
+     - both 100 MHz from the tester
+     - 1
+     - both held inactive by the tester
+
+Scan flops replace every flop except the two reset synchronizers. They are
+stitched after placement into 16 chains, balanced within a few flops (about
+1,100 flops a chain at 17,500 flops), by location. The clock gates take
+``scan_en`` on their test enable, so every gated flop shifts. A chain that
+passes from one clock domain to the other does so through a lockup latch
+(``DLLx1``), and no chain ends on the first stage of a synchronizer.
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle with its long edges west and east. Pixels enter
+on the west, words leave on the east, and the register port and scan sit on
+the south, with the clock pin at the southwest corner where the display clock
+spine ends.
+
+The outline is sized so that cells and SRAMs fill 54% of the core at the
+start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - standard cells with scan flops, 16 lanes (estimate: about 17,500
+       flops and 54,000 cells before clock and hold buffers)
+     - 9,800 um2
+   * - SRAMs, 8 x 33.25 x 46.8 um
+     - 12,448.8 um2
+   * - sum
+     - 22,248.8 um2
+   * - core at 54%, 22,248.8 / 0.54
+     - 41,201 um2
+   * - 2:1 outline, width sqrt(41,201 / 2) = 143.5 um
+     - 144 x 288 um (41,472 um2, 53.6%)
+
+The first scanned netlist fixes the outline. An outline from unscanned flops
+(136 x 272 um) would already start at 60%.
+
+The SRAMs stand in two columns of four, flush with the north and with the
+west and east edges. The west column (A0, B0, A1, B1 from the north) is
+mirrored so that its pins, which are all on one edge on M4, face the central
+channel, and the east column (A2, B2, A3, B3) keeps its own orientation with
+its pins facing west. Rows 0 and 1 of both sets are in the west column and
+rows 2 and 3 in the east, so every read draws 512 bits from each side and the
+set multiplexer and block register sit in the channel between the pins. Each
+column is 4 x 46.8 = 187.2 um tall and 33.25 um wide. That leaves a central
+channel 144 - 2 x 33.25 = 77.5 um wide for the input register, write data,
+block register, analyzer and encoders, and a full-width band of 100.8 um in
+the south for the error trees, decision, packer and output queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Ports
+     - Edge, layer
+     - Place
+   * - ``pix_data``, ``pix_valid``, ``pix_ready``
+     - west, M6
+     - beside the west column, near the input register
+   * - ``out_data``, ``out_valid``, ``out_ready``, ``out_last``
+     - east, M4
+     - southern part, next to the output queue
+   * - ``cfg_*``, ``scan_*``, ``rst_n``
+     - south, M5
+     - along the edge
+   * - ``clk``
+     - south, M5
+     - at the west end
+   * - ``VDD``, ``VSS``
+     - M9
+     - the top straps of the grid
+
+The pixel pins are on M6 because over the west column M1 to M4 are blocked
+by the SRAMs and M5 and M7 run north and south. M6 is the only layer that can
+carry 258 signals east across the column. The M6 power straps keep off that
+span, and the input register sits about 45 um from the pins, just past the
+column. Signals route on M1 to M7, and M8 and M9 carry only power.
+
+Power grid and IR budget
+------------------------
+
+The grid has the platform's rails on M1 and M2 along the rows, straps on M5
+and M6 at a 5.4 um pitch that also cross the SRAMs to reach their M4 supply
+stripes, and a mesh on M8 and M9 whose M9 straps are the block's supply
+pins. The IR check runs at the power analysis corner, which is the typical
+one (TT, 0.7 V), and feeds each net at its M9 pins. The limit of 3% a rail is
+therefore 0.03 x 0.7 V = 21 mV on ``VDD`` and 21 mV on ``VSS`` (at the SS
+supply of 0.63 V it would be 18.9 mV).
+
+Each SRAM counts 5 mW, which is 5 / 0.7 = 7.1 mA, and 57 mA for all eight.
+The logic's current comes from the routed netlist's power at TT. We share the
+21 mV out between the levels of the grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Part of the grid
+     - Share
+     - Basis
+   * - M8 and M9 mesh, via stacks from M8 to M6
+     - 6 mV
+     - fed along the M9 pins
+   * - M5 and M6 straps, over the SRAMs too
+     - 12 mV
+     - worst under the pixel-pin span
+   * - M1 and M2 rails, vias from M2 to M5
+     - 3 mV
+     - under 0.5 mV at a 5.4 um strap pitch
+
+The rails are no concern. A rail of either net serves 0.54 um of row height,
+M1 and M2 in parallel have about 28 ohm/um, and a segment between two M5
+straps drops j r p^2 / 8. Even with 150 mW of logic power spread over the
+29,000 um2 outside the SRAMs, that is under 0.5 mV.
+
+The weak spot is the west column under the pixel pins, where the M6 straps
+are missing and the M5 straps over the SRAMs are fed only from the M6 straps
+at both ends of the span. 258 pins at twice the M6 pitch need a span of about
+33 um. The SRAM current is 7.1 mA over 46.8 um of column height, or about
+25 uA/um for each of the six straps a net across the column. With the
+standard 0.12 um M5 strap (3.9 ohm/um) the drop is
+25 uA/um x 3.9 ohm/um x (33 um)^2 / 8 = 13 mV, more than its share once the
+rest of the path is added. The M5 straps over the west column are therefore
+0.504 um wide (0.92 ohm/um), which brings this to about 3 mV.
+
+Clock tree
+----------
+
+The clock enters at the southwest corner, about 400 um (Manhattan) from the
+clock pin of the farthest SRAM, whose pin sits at the north end of its west
+edge. A trunk runs east on M6 along the south edge to the channel, 72 um, and
+then north up the middle of the channel on M7 for about 272 um to a branch
+point at the height of the northern SRAMs. Trunk buffers are strong ones
+(``BUFx12f``) from an explicit clock-buffer list, where SLVT is allowed. The
+flops stay LVT. The clock gates sit beside their registers at the ends of the
+branches, and the SRAM clock pins hang on the branches of the registers they
+serve (the write data and block registers) instead of a separate macro tree.
+
+The north leg decides the insertion delay. Its wire delay is R (C/2 + C_L),
+with C_L about 15 fF for the branch buffers and wire at its end. The
+resistance and capacitance per um are the platform's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - North leg, 272 um
+     - ohm/um
+     - fF/um
+     - R, C
+     - wire delay
+   * - on M5
+     - 19.3
+     - 0.172
+     - 5.25 kohm, 46.7 fF
+     - 201 ps
+   * - on M7
+     - 12.5
+     - 0.147
+     - 3.41 kohm, 40.0 fF
+     - 119 ps
+
+With the other stages at SS (LVT, from the Liberty tables) the insertion
+delay adds up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Stage
+     - M5 leg
+     - M7 leg
+   * - root buffer and east leg on M6, 72 um
+     - 33 ps
+     - 33 ps
+   * - trunk buffer at the foot of the north leg
+     - 47 ps
+     - 44 ps
+   * - north leg wire
+     - 201 ps
+     - 119 ps
+   * - branch buffer and branch wire
+     - 35 ps
+     - 35 ps
+   * - clock gate (``ICGx2``) and one leaf buffer to about 16 flops
+     - 92 ps
+     - 92 ps
+   * - sum
+     - 408 ps
+     - 323 ps
+   * - with the 5% late derate
+     - 428 ps
+     - 339 ps
+
+The M5 leg misses the limit of 350 ps by far, and the M7 leg meets it with
+11 ps to spare in LVT. SLVT trunk and branch buffers take about 15 ps more
+off. The budget allows one buffer level below each clock gate, so a wide
+register is split among several gates rather than given a deeper tree below
+one. The registers in the south band are close to the root and are padded
+by the tree builder to within the skew limit of 80 ps of the northern ones.
+Insertion and skew are measured at SS on the clock-tree database by the
+project's script, and again by sign-off on the final layout.
+
+Hierarchy
+---------
+
+The block is flat, one level with no hardened partitions, so no flat timing
+script across a hierarchy is needed, and the IR-drop limit is not shared out
+between levels.
+
+Targets
+-------
+
+The results are kept in the README and in the run records, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Target
+     - Limit
+     - Measured by
+   * - setup and hold, func and shift
+     - setup at SS, hold at SS and FF, 5% OCV, uncertainty 28 ps setup and
+       10 ps hold
+     - sign-off timing
+   * - port budgets
+     - 375 ps on ``pix_*``, 470 ps on ``out_*``, 2.2 ns on the register
+       port, from the mean clock arrival
+     - sign-off timing
+   * - throughput
+     - 64 / ``LANES`` cycles a block, 4.0 at 16 lanes
+     - sign-off goals, workload run
+   * - latency, SRAM read to first beat
+     - 24 cycles
+     - sign-off goals, workload run
+   * - cells
+     - about 50,000 placed
+     - sign-off placement
+   * - utilization at the start
+     - 54%
+     - project floorplan check
+   * - insertion delay, skew
+     - 350 ps, 80 ps at SS
+     - project clock-tree script, sign-off timing
+   * - SLVT share
+     - at most 35% of cells
+     - project script
+   * - gated flops
+     - at least 90%
+     - project script
+   * - static IR drop
+     - 3% a rail (21 mV at TT), 5 mW a SRAM
+     - sign-off ir
+   * - idle and quarter-load power
+     - 15% and 40% of full load, standard cells, TT, routed netlist
+     - project script on the workload, quarter and idle runs
+   * - scan
+     - 16 chains, shift at 100 MHz
+     - project shift simulation through every chain
