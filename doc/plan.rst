@@ -7,9 +7,7 @@ pipe, codes every 4x4 block (1024 bits) as one 512-bit word in the best of four
 modes, and sends the words toward LPDDR5X. It is one flat ASAP7 block at
 1066.67 MHz (0.9375 ns) with about 50,000 placed cells and eight
 ``fakeram7_64x256`` SRAMs. What is seen at the ports and registers, including
-the arithmetic of the modes, is given in the interface specification. This
-page covers how the block is built: its units, pipeline, clocks, floorplan,
-power grid and clock tree, and the targets it is measured against.
+the arithmetic of the modes, is given in the interface specification.
 
 Design
 ------
@@ -38,8 +36,8 @@ queue sends it as four 128-bit beats.
      - per channel the largest exponent, the smallest and largest
        sign-ordered value, and the largest exponent of each 2x2 quad
    * - Encoders 0 to 3
-     - 16 lanes each, quantize, round, reconstruct and take the absolute
-       difference; each keeps the words of every block whose mode is not yet
+     - 16 lanes each that quantize, round, reconstruct and take the absolute
+       difference. Each keeps the words of every block whose mode is not yet
        known
    * - Error and decision
      - a lane error tree and a 22-bit block accumulator per encoder, the
@@ -68,13 +66,13 @@ reaches the beat registers at the east pins.
    * - Cycle
      - Step
    * - 0
-     - read of one set's four SRAMs at one address; an output queue slot is
-       reserved for the word
+     - read of one set's four SRAMs at one address, with an output queue
+       slot reserved for the word
    * - 1
      - read data through the set multiplexer into the block register
    * - 2 to 3
-     - range analysis into the parameter register; the block moves into the
-       encoders' own input registers
+     - range analysis into the parameter register, while the block moves into
+       the encoders' own input registers
    * - 3 to 6
      - one row of 16 samples a cycle enters each encoder
    * - 4 to 12
@@ -82,7 +80,7 @@ reaches the beat registers at the east pins.
    * - 13
      - four registered error sums, then the compare into the registered mode
    * - 14
-     - the chosen word leaves the packer; the block is counted in its mode
+     - the chosen word leaves the packer, and the block is counted in its mode
    * - 15
      - the word is written into the output queue
    * - 16
