@@ -254,7 +254,7 @@ def mode1_tie_channel(rng):
 
 
 def mode2_tie_channel(rng, shift):
-    # Range of 2^(shift+5) to 2^(shift+6)-1, every other sample a rounding tie.
+    # Range of 2^(shift+5) to 2^(shift+6)-1; every sample but the two ends is a rounding tie.
     span = rng.randrange(1 << (shift + 5), min(1 << (shift + 6), 63487))
     low = rng.randrange(-31743, 31744 - span)
     values = [low, low + span]
