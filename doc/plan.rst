@@ -65,9 +65,13 @@ reaches the beat registers at the east pins.
 
    * - Cycle
      - Step
+   * - -2
+     - the tile control issues the read once the block's turn has come and
+       an output queue slot is free, and reserves the slot
+   * - -1
+     - read enable, set and address registered toward the SRAMs
    * - 0
-     - read of one set's four SRAMs at one address, with an output queue
-       slot reserved for the word
+     - read of one set's four SRAMs at one address
    * - 1
      - read data through the set multiplexer into the block register
    * - 2 to 3
@@ -96,10 +100,10 @@ Output queue depth
 ------------------
 
 The reader issues a block only when a word slot in the output queue is free,
-so nothing after the SRAM read ever stalls. A slot is taken at the read and
-returns when the word's last beat has left and the credit has reached the
-reader, which is L + 4 + r cycles later. Here r = 1 is the register in the
-credit return. At one read every 4 cycles the queue must hold
+so nothing after the SRAM read ever stalls. A slot is taken when the read is
+issued and returns when the word's last beat has left the queue. Counted from
+one SRAM read to the earliest read that can reuse its slot, that is L + 4 + r
+cycles, where r = 1 is the register in the credit return. At one read every 4 cycles the queue must hold
 ceil((L + 4 + r) / 4) words.
 
 With L = 16 and r = 1 a slot is held for 16 + 4 + 1 = 21 cycles. Reads at
@@ -155,41 +159,47 @@ Clocks and resets
      - register port, asynchronous to ``clk``
 
 Every single-bit crossing goes through one two-flop synchronizer wrapper.
-Each reset pin has its own synchronizer in its domain, built from
-``DFFASRHQNx1`` flops, which asserts at once and releases on the clock. These
-two are the only flops with an asynchronous reset, since the ASAP7 scan flops
-have none, and they are kept off the scan chains. Every other flop resets
-synchronously. The synchronized core reset forces ``pix_ready`` and
-``out_valid`` low through an AND gate, and the synchronized register-port
-reset does the same to ``cfg_ack``, so no port accepts a transfer from the
-moment its reset pin falls, even with the clock stopped.
+Each reset pin is synchronized into both clock domains, which makes four
+reset synchronizers. They are built from ``DFFASRHQNx1`` flops, assert at
+once and release on the second edge of their clock. They are the only flops
+with an asynchronous reset, since the ASAP7 scan flops have none, and they are
+kept off the scan chains. Every other flop resets synchronously. The output
+of the core's own synchronizer forces ``pix_ready`` and ``out_valid`` low
+through an AND gate, and that of the register port forces ``cfg_ack`` low, so
+no port accepts a transfer from the moment its reset pin falls, even with the
+clock stopped.
 
-The synchronized reset is also ORed into the enable of every clock gate in
-its domain. Without it, a reset that arrives while the output queue is
-stalled would leave the beat counter and pointers behind closed gates. The
-minimum reset lengths, which cover the synchronizers, this reset pipeline and
-the gate latches, are given in the interface specification, section Resets.
+The core reset passes one more register before it fans out to the core, and
+that copy is ORed into the enable of every clock gate in the core, and the
+register-port reset likewise in its own domain. Without it, a reset that
+arrives while the output queue is stalled would leave the beat counter and
+pointers behind closed gates. The output beat registers clear from the
+synchronizer's own output, so no beat moves while the pipelined copy is on its
+way. The minimum reset lengths, which cover the synchronizers, this reset
+pipeline and the gate latches, are given in the interface specification,
+section Resets.
 
 The mode mask lives in a ``cfg_clk`` register and crosses to the core as held
-data announced by a toggle. The core copies it into a pending register when
-the toggle changes and applies it from the first block read of the next tile,
-so no tile sees two masks. The four-phase handshake keeps the register
-unchanged for many ``clk`` cycles after each toggle, longer than the toggle's
-synchronizer. The mask is sent again when either domain leaves reset. For
-the core's reset, the port sees the release through a synchronizer and flips
-the toggle. That takes at most about four ``cfg_clk`` cycles and a few
-``clk`` cycles (under 30 ``clk`` cycles), while the first tile after the reset
-cannot be read before 258 cycles have passed.
+data announced by a toggle. The core loads its own copy when the toggle
+changes, and the tile control takes that copy as the applied mask at the first
+block read of each tile, so no tile sees two masks. The four-phase handshake
+keeps the register unchanged for at least two ``cfg_clk`` cycles (over ten
+``clk`` cycles) after each write, longer than the toggle's path into the core.
+The mask is sent again when either domain leaves reset. For the core's reset,
+the port sees the release through its synchronizer and flips the toggle. That
+takes at most about four ``cfg_clk`` cycles and a few ``clk`` cycles (under 30
+``clk`` cycles), while the first tile after the reset cannot be read before
+258 cycles have passed.
 
 A register-port reset needs more care, because it clears the toggle flop and
 the mask bits at once, and skew in the reset tree can let the core see the
 cleared toggle as an announcement while only some mask bits are cleared. The
-core therefore brings the register-port reset into ``clk`` through its own
-synchronizer and, while that is asserted, keeps its mask and ignores the
-toggle. The toggle path has one stage more than that synchronizer, so the
-reset is always seen first, and the core's stored copy of the toggle is
-realigned during the reset, so only the resend after the release loads a
-mask.
+core therefore ignores the toggle, and keeps its mask, while its copy of the
+register-port reset is asserted. The toggle passes a synchronizer and one
+more register, a stage more than that reset's path, so the reset is always
+seen first. The core's stored copy of the toggle follows the incoming one in
+every cycle, so it is realigned during the reset, and only the resend after
+the release loads a mask.
 
 The block counters count on ``clk``, because at full load blocks complete
 faster than ``cfg_clk`` could count them. A counter read asks the core for a
@@ -361,9 +371,9 @@ flops stay LVT. The clock gates sit beside their registers at the ends of the
 branches, and the SRAM clock pins hang on the branches of the registers they
 serve (the write data and block registers) instead of a separate macro tree.
 
-The north leg decides the insertion delay. Its wire delay is R (C/2 + C_L),
-with C_L about 15 fF for the branch buffers and wire at its end. The
-resistance and capacitance per um are the platform's.
+The north leg decides the insertion delay. Left without repeaters, its wire
+delay is R (C/2 + C_L), with C_L about 15 fF for the branch buffers and wire
+at its end. Resistance and capacitance per um are the platform's.
 
 .. list-table::
    :header-rows: 1
@@ -385,8 +395,11 @@ resistance and capacitance per um are the platform's.
      - 3.41 kohm, 40.0 fF
      - 119 ps
 
-With the other stages at SS (LVT, from the Liberty tables) the insertion
-delay adds up as follows.
+Such a leg would also reach the branch point with a slew of roughly twice its
+delay, far too slow for a clock, so the leg is repeated. The best spacing is
+one repeater in the middle on M7 and two on M5. With SLVT trunk and branch
+buffers and LVT gates and leaf buffers, the insertion delay at SS adds up as
+follows (cell delays from the Liberty tables).
 
 .. list-table::
    :header-rows: 1
@@ -396,35 +409,37 @@ delay adds up as follows.
      - M5 leg
      - M7 leg
    * - root buffer and east leg on M6, 72 um
-     - 33 ps
-     - 33 ps
-   * - trunk buffer at the foot of the north leg
-     - 47 ps
-     - 44 ps
-   * - north leg wire
-     - 201 ps
-     - 119 ps
+     - 28 ps
+     - 28 ps
+   * - north leg with its buffers
+     - 146 ps
+     - 116 ps
    * - branch buffer and branch wire
-     - 35 ps
-     - 35 ps
-   * - clock gate (``ICGx2``) and one leaf buffer to about 16 flops
-     - 92 ps
-     - 92 ps
+     - 31 ps
+     - 31 ps
+   * - clock gate (``ICGx2``) driving eight leaf buffers
+     - 58 ps
+     - 58 ps
+   * - leaf buffer (``BUFx4f``) driving 16 flops
+     - 40 ps
+     - 40 ps
    * - sum
-     - 408 ps
-     - 323 ps
+     - 303 ps
+     - 273 ps
    * - with the 5% late derate
-     - 428 ps
-     - 339 ps
+     - 318 ps
+     - 287 ps
 
-The M5 leg misses the limit of 350 ps by far, and the M7 leg meets it with
-11 ps to spare in LVT. SLVT trunk and branch buffers take about 15 ps more
-off. The budget allows one buffer level below each clock gate, so a wide
-register is split among several gates rather than given a deeper tree below
-one. The registers in the south band are close to the root and are padded
-by the tree builder to within the skew limit of 80 ps of the northern ones.
-Insertion and skew are measured at SS on the clock-tree database by the
-project's script, and again by sign-off on the final layout.
+On M7 the tree leaves 63 ps of the 350 ps limit for detours, congestion and
+the tree builder's own choices, twice what M5 would leave. Without repeaters
+an M5 leg comes to about 417 ps. The budget allows one buffer level below
+each clock gate, which is why the RTL splits wide registers into groups of
+about 128 flops, each behind its own gate, rather than hanging a deeper tree
+below one gate. The registers in the south band tap the trunk near its foot
+and would be clocked about 120 ps before the northern ones, so their branches
+are padded to bring the skew within 80 ps. Insertion and skew are measured at
+SS on the clock-tree database by the project's script, and again by sign-off
+on the final layout.
 
 Hierarchy
 ---------
