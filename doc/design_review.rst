@@ -68,11 +68,11 @@ requirement.
        when either domain leaves reset, and applies from a tile's first read.
      - ``+test=registers``, ``+test=resets``
    * - R8
-     - A north leg of 272 um on M5 takes about 200 ps of wire delay, and the
-       tree comes to more than 350 ps at SS.
+     - An unrepeated north leg of 272 um on M5 takes about 200 ps of wire
+       delay, and the tree comes to about 417 ps at SS.
      - serious
-     - North leg on M7, strong trunk buffers from a clock-buffer list, LVT
-       flops, one buffer level below each gate.
+     - North leg on M7 with one repeater, strong SLVT trunk buffers from a
+       clock-buffer list, LVT flops, one buffer level below each gate.
      - project clock-tree script at SS, sign-off timing
    * - R9
      - At 12 lanes a 16-sample row does not split evenly and 64/12 is not a
