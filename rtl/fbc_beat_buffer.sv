@@ -1,0 +1,117 @@
+// Output beat buffer at the east pins: the current beat drives the port and
+// the next beat waits behind it. Both registers are loaded through two-way
+// multiplexers whose select is the live out_ready, and everything else in
+// them comes from registers, so a beat advances on the ready of its own
+// cycle. The queue sees only the registered space (the next register empty).
+module fbc_beat_buffer
+  import fbc_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 reset_n,
+  input  logic                 scan_en,
+  input  logic                 beat_valid,
+  input  logic [BEAT_BITS-1:0] beat_data,
+  input  logic                 beat_last,
+  output logic                 space,
+  input  logic                 out_ready,
+  output logic                 out_valid,
+  output logic [BEAT_BITS-1:0] out_data,
+  output logic                 out_last
+);
+
+  localparam int ENTRY_BITS = BEAT_BITS + 2;
+  localparam int GATES = 2;
+  localparam int GATE_BITS = ENTRY_BITS / GATES;
+
+  // Entries are {valid, last, data}.
+  logic [ENTRY_BITS-1:0] current;
+  logic [ENTRY_BITS-1:0] next;
+  logic [ENTRY_BITS-1:0] incoming;
+  logic [ENTRY_BITS-1:0] current_taken;
+  logic [ENTRY_BITS-1:0] current_waiting;
+  logic [ENTRY_BITS-1:0] next_taken;
+  logic [ENTRY_BITS-1:0] next_waiting;
+  logic [ENTRY_BITS-1:0] current_load;
+  logic [ENTRY_BITS-1:0] next_load;
+  logic                  current_valid;
+  logic                  next_valid;
+  logic                  clear;
+  logic                  active;
+  logic [GATES-1:0]      buffer_clock;
+
+  assign current_valid = current[ENTRY_BITS-1];
+  assign next_valid = next[ENTRY_BITS-1];
+  assign incoming = {1'b1, beat_last, beat_data};
+  assign space = !next_valid;
+
+  // Legs for out_ready high (taken) and low (waiting)
+  always_comb begin
+    if (next_valid) begin
+      current_taken = next;
+    end
+    else if (beat_valid) begin
+      current_taken = incoming;
+    end
+    else begin
+      current_taken = {1'b0, current[ENTRY_BITS-2:0]};
+    end
+
+    if (current_valid || !beat_valid) begin
+      current_waiting = current;
+    end
+    else begin
+      current_waiting = incoming;
+    end
+
+    next_taken = {1'b0, next[ENTRY_BITS-2:0]};
+
+    if (current_valid && beat_valid) begin
+      next_waiting = incoming;
+    end
+    else begin
+      next_waiting = next;
+    end
+  end
+
+  assign current_load = out_ready ? current_taken : current_waiting;
+  assign next_load = out_ready ? next_taken : next_waiting;
+  // Clear from the first edge of a core reset, so that no beat moves while
+  // the pipelined reset is still on its way.
+  assign clear = reset | !reset_n;
+  assign active = current_valid | beat_valid | clear;
+
+  for (genvar gate = 0; gate < GATES; gate++) begin : group
+    fbc_clock_gate buffer_gate (
+      .clk        (clk),
+      .enable     (active),
+      .test_enable(scan_en),
+      .gated_clk  (buffer_clock[gate])
+    );
+
+    logic [GATE_BITS-1:0] current_group;
+    logic [GATE_BITS-1:0] next_group;
+
+    always_ff @(posedge buffer_clock[gate]) begin
+      if (clear) begin
+        current_group <= '0;
+        next_group <= '0;
+      end
+      else begin
+        current_group <= current_load[GATE_BITS*gate +: GATE_BITS];
+        next_group <= next_load[GATE_BITS*gate +: GATE_BITS];
+      end
+    end
+
+    assign current[GATE_BITS*gate +: GATE_BITS] = current_group;
+    assign next[GATE_BITS*gate +: GATE_BITS] = next_group;
+  end
+
+  assign out_valid = current_valid & reset_n;
+  assign out_last = current[ENTRY_BITS-2];
+  assign out_data = current[BEAT_BITS-1:0];
+
+  // The next beat never waits in front of an empty port.
+  assert property (@(posedge clk) disable iff (clear) !next_valid || current_valid);
+
+endmodule
