@@ -15,6 +15,6 @@ package fbc_pkg;
   localparam int CYCLES_PER_BLOCK = BLOCK_SAMPLES / LANES;
 
   // Cycles from a block in the block register to its chosen word.
-  localparam int BLOCK_PATH_LATENCY = 13;
+  localparam int BLOCK_PATH_LATENCY = 9 + CYCLES_PER_BLOCK;
 
 endpackage

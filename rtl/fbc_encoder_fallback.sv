@@ -1,0 +1,99 @@
+// Encoder of mode 3. Each lane rounds its sample's magnitude to one fraction
+// bit and needs nothing from the range analysis, so its lanes only carry the
+// result to meet the other encoders. Rows enter the encoder's own input
+// register and leave their errors to the error tree and their codes to the
+// code holder.
+module fbc_encoder_fallback
+  import fbc_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                reset,
+  input  logic                                scan_en,
+  input  logic                                row_valid,
+  input  logic [2:0]                          row_step,
+  input  logic [LANES*SAMPLE_BITS-1:0]        row,
+  output logic [ERROR_BITS-1:0]               error_total,
+  output logic [BLOCK_SAMPLES*7-1:0]          fields
+);
+
+  logic                         stage_valid [4];
+  logic [2:0]                   stage_step [4];
+  logic                         stage_clock [4];
+  logic [LANES*SAMPLE_BITS-1:0] samples;
+  logic [LANES*7-1:0]           codes;
+  logic [LANES*9-1:0]           errors;
+
+  // stage 0 is the input register, stages 1 to 3 the lanes
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int s = 0; s < 4; s++) begin
+        stage_valid[s] <= 1'b0;
+        stage_step[s] <= '0;
+      end
+    end
+    else begin
+      stage_valid[0] <= row_valid;
+      stage_step[0] <= row_step;
+      for (int s = 1; s < 4; s++) begin
+        stage_valid[s] <= stage_valid[s - 1];
+        stage_step[s] <= stage_step[s - 1];
+      end
+    end
+  end
+
+  fbc_clock_gate input_gate (
+    .clk        (clk),
+    .enable     (row_valid || reset),
+    .test_enable(scan_en),
+    .gated_clk  (stage_clock[0])
+  );
+
+  for (genvar s = 1; s < 4; s++) begin : lane_stage
+    fbc_clock_gate gate (
+      .clk        (clk),
+      .enable     (stage_valid[s - 1] || reset),
+      .test_enable(scan_en),
+      .gated_clk  (stage_clock[s])
+    );
+  end
+
+  always_ff @(posedge stage_clock[0]) begin
+    samples <= row;
+  end
+
+  for (genvar j = 0; j < LANES; j++) begin : lane
+    fbc_fallback_lane encode (
+      .first_clock (stage_clock[1]),
+      .second_clock(stage_clock[2]),
+      .third_clock (stage_clock[3]),
+      .sample      (samples[SAMPLE_BITS * j +: SAMPLE_BITS]),
+      .code        (codes[7 * j +: 7]),
+      .error       (errors[9 * j +: 9])
+    );
+  end
+
+  fbc_error_tree #(
+    .WIDTH(9)
+  ) error_tree (
+    .clk        (clk),
+    .reset      (reset),
+    .scan_en    (scan_en),
+    .lane_valid (stage_valid[3]),
+    .lane_first (stage_step[3] == 3'd0),
+    .lane_errors(errors),
+    .total      (error_total)
+  );
+
+  fbc_code_holder #(
+    .FIELD_BITS(7)
+  ) code_holder (
+    .clk       (clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .code_valid(stage_valid[3]),
+    .code_step (stage_step[3]),
+    .codes     (codes),
+    .fields    (fields)
+  );
+
+endmodule
