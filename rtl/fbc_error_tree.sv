@@ -1,6 +1,8 @@
 // Error accumulation of one encoder: the lane errors of a row are summed in
 // groups of four, and the group sums of every row of the block are added into
 // the block's total, which holds from the last row until the next block starts.
+// Both stages reduce their operands in carry-save form and end in one fast
+// adder. The running total joins last, after the first-row select has settled.
 module fbc_error_tree
   import fbc_pkg::*;
 #(
@@ -18,12 +20,29 @@ module fbc_error_tree
   localparam int GROUPS = LANES / 4;
   localparam int GROUP_WIDTH = WIDTH + 2;
 
+  function automatic logic [ERROR_BITS-1:0] save_sum(input logic [ERROR_BITS-1:0] first,
+                                                     input logic [ERROR_BITS-1:0] second,
+                                                     input logic [ERROR_BITS-1:0] third);
+    return first ^ second ^ third;
+  endfunction
+
+  function automatic logic [ERROR_BITS-1:0] save_carry(input logic [ERROR_BITS-1:0] first,
+                                                       input logic [ERROR_BITS-1:0] second,
+                                                       input logic [ERROR_BITS-1:0] third);
+    return ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
+
   logic                   group_valid;
   logic                   group_first;
   logic                   group_clock;
   logic                   total_clock;
+  logic [ERROR_BITS-1:0]  group_save_sum [GROUPS];
+  logic [ERROR_BITS-1:0]  group_save_carry [GROUPS];
   logic [GROUP_WIDTH-1:0] group_next [GROUPS];
   logic [GROUP_WIDTH-1:0] group_sum [GROUPS];
+  logic [ERROR_BITS-1:0]  total_save_sum;
+  logic [ERROR_BITS-1:0]  total_save_carry;
+  logic [ERROR_BITS-1:0]  running;
   logic [ERROR_BITS-1:0]  total_next;
 
   always_ff @(posedge clk) begin
@@ -54,11 +73,25 @@ module fbc_error_tree
   // Groups of four lanes
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_next[g] = '0;
-      for (int n = 0; n < 4; n++) begin
-        group_next[g] = group_next[g] + GROUP_WIDTH'(lane_errors[(4 * g + n) * WIDTH +: WIDTH]);
+      group_save_sum[g] = ERROR_BITS'(lane_errors[4 * g * WIDTH +: WIDTH]);
+      group_save_carry[g] = ERROR_BITS'(lane_errors[(4 * g + 1) * WIDTH +: WIDTH]);
+      for (int n = 2; n < 4; n++) begin
+        automatic logic [ERROR_BITS-1:0] error = ERROR_BITS'(lane_errors[(4 * g + n) * WIDTH +: WIDTH]);
+        automatic logic [ERROR_BITS-1:0] sum = save_sum(group_save_sum[g], group_save_carry[g], error);
+        group_save_carry[g] = save_carry(group_save_sum[g], group_save_carry[g], error);
+        group_save_sum[g] = sum;
       end
     end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : group
+    fbc_fast_adder #(
+      .WIDTH(GROUP_WIDTH)
+    ) adder (
+      .first (group_save_sum[g][GROUP_WIDTH-1:0]),
+      .second(group_save_carry[g][GROUP_WIDTH-1:0]),
+      .sum   (group_next[g])
+    );
   end
 
   always_ff @(posedge group_clock) begin
@@ -67,11 +100,23 @@ module fbc_error_tree
 
   // Block total
   always_comb begin
-    total_next = group_first ? '0 : total;
-    for (int g = 0; g < GROUPS; g++) begin
-      total_next = total_next + ERROR_BITS'(group_sum[g]);
+    total_save_sum = ERROR_BITS'(group_sum[0]);
+    total_save_carry = ERROR_BITS'(group_sum[1]);
+    for (int g = 2; g < GROUPS; g++) begin
+      automatic logic [ERROR_BITS-1:0] sum = save_sum(total_save_sum, total_save_carry, ERROR_BITS'(group_sum[g]));
+      total_save_carry = save_carry(total_save_sum, total_save_carry, ERROR_BITS'(group_sum[g]));
+      total_save_sum = sum;
     end
+    running = group_first ? '0 : total;
   end
+
+  fbc_fast_adder #(
+    .WIDTH(ERROR_BITS)
+  ) total_adder (
+    .first (save_sum(total_save_sum, total_save_carry, running)),
+    .second(save_carry(total_save_sum, total_save_carry, running)),
+    .sum   (total_next)
+  );
 
   always_ff @(posedge total_clock) begin
     total <= total_next;
