@@ -22,42 +22,61 @@ queue sends it as four 128-bit beats.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 20 50 30
 
    * - Unit
      - Contents
+     - Modules
    * - Input stage
-     - pixel register, clamp of infinities and NaNs, beat and row counters,
-       ``pix_ready`` register
+     - pixel register, clamp of infinities and NaNs, beat and set counters,
+       the ``pix_ready`` register
+     - ``fbc_input_stage``
    * - Tile buffer
-     - two sets (A, B) of four SRAMs, one tile a set, the write address
-       logic, the read set multiplexer and the 1024-bit block register
+     - two sets (A, B) of four SRAMs, one tile a set, the write address, the
+       read set multiplexer and the 1024-bit block register, and the tile
+       control that issues reads against queue credits and holds the applied
+       mask
+     - ``fbc_tile_buffer``, ``fbc_sram``, ``fbc_tile_control``
    * - Range analyzer
      - per channel the largest exponent, the smallest and largest
-       sign-ordered value, and the largest exponent of each 2x2 quad
-   * - Encoders 0 to 3
-     - 16 lanes each that quantize, round, reconstruct and take the absolute
-       difference. Each keeps the words of every block whose mode is not yet
-       known
+       sign-ordered value, and the largest exponent of each 2x2 quad, in
+       three stages
+     - ``fbc_range_analyzer``, ``fbc_range_select``
+   * - Encoders
+     - 16 lanes each that code, reconstruct and take the error, for mode 0
+       and 1 (one design, two targets), mode 2 and mode 3, each with its code
+       holder
+     - ``fbc_encoder_exponent``, ``fbc_encoder_base``,
+       ``fbc_encoder_fallback``, their lanes, ``fbc_code_holder``
    * - Error and decision
-     - a lane error tree and a 22-bit block accumulator per encoder, the
-       applied mode mask, the compare into the registered mode, the four
-       32-bit block counters
-   * - Packer and output queue
-     - the 512-bit select steered by replicated copies of the mode, the
-       queue of word slots, the current-beat and next-beat registers at the
-       east pins
+     - per encoder an error tree of groups of four lanes and a 22-bit block
+       total, the one-cycle compare into the mode register (eight copies), the
+       four 32-bit block counters
+     - ``fbc_error_tree``, ``fbc_mode_decision``, ``fbc_counters``
+   * - Packer and output
+     - the 512-bit select in eight slices of 64 bits, each steered by its own
+       copy of the mode, the queue of word slots, the current-beat and
+       next-beat registers at the east pins
+     - ``fbc_packer``, ``fbc_output_queue``, ``fbc_beat_buffer``
    * - Register port
-     - the ``cfg_clk`` request/acknowledge logic, ``MODE_MASK``, the counter
-       snapshot, the crossings to and from ``clk``
+     - the ``cfg_clk`` handshake, ``MODE_MASK`` and the register side of the
+       crossings, and on ``clk`` the mask receiver and the counter snapshot
+     - ``fbc_register_port``, ``fbc_mask_receiver``,
+       ``fbc_counter_snapshot``
+   * - Resets and crossings
+     - four reset synchronizers and the two-flop synchronizer used for every
+       single-bit crossing
+     - ``fbc_reset_sync``, ``fbc_synchronizer``
+
+The top is ``fbc``, and every clock gate is an instance of
+``fbc_clock_gate``.
 
 Pipeline and latency
 --------------------
 
-Cycles count from the SRAM read of a block (cycle 0). The block register is
-loaded at the next edge, and the block path takes a fixed number of cycles
-from there to the chosen word. The word then passes the output queue and
-reaches the beat registers at the east pins.
+Cycles count from the edge at which a block is read from the SRAMs (cycle 0),
+and cycle k is the one that follows edge k. The block path takes 13 cycles
+from the block register to the chosen word.
 
 .. list-table::
    :header-rows: 1
@@ -73,28 +92,39 @@ reaches the beat registers at the east pins.
    * - 0
      - read of one set's four SRAMs at one address
    * - 1
-     - read data through the set multiplexer into the block register
-   * - 2 to 3
-     - range analysis into the parameter register, while the block moves into
-       the encoders' own input registers
+     - block register, through the set multiplexer
+   * - 2
+     - encode register, a copy of the block with its mask
+   * - 3 to 5
+     - range analysis in three stages (quads, then channels and the target
+       exponents, then the shift of mode 2 and the code-word headers)
    * - 3 to 6
-     - one row of 16 samples a cycle enters each encoder
-   * - 4 to 12
-     - lane pipeline, error trees and block accumulation
+     - row register, one row of 16 samples a cycle, shared by the encoders
+   * - 4 to 7
+     - each encoder's own input register
+   * - 5 to 10
+     - three lane stages (code, reconstruct, absolute error)
+   * - 8 to 12
+     - group sums of four lanes, then the block totals, complete in cycle 12
    * - 13
-     - four registered error sums, then the compare into the registered mode
+     - registered mode, compared in one cycle
    * - 14
-     - the chosen word leaves the packer, and the block is counted in its mode
+     - packer register with the chosen word, and the block counted in its
+       mode
    * - 15
-     - the word is written into the output queue
+     - the word in the output queue
    * - 16
      - first beat in the output beat register, ``out_valid`` high
 
 The latency from read to first beat is therefore L = 16 cycles, against the
 limit of 24. The spare cycles are kept for long paths found at placement, but
-each one spent deepens the output queue below. Every pipeline register sits
-behind a clock gate whose enable is the stage's valid, so a stage that holds
-no block draws no clock power.
+each one spent deepens the output queue below. A row's codes are ready in
+cycles 7 to 10, well before the mode, while the next block's rows follow, so
+each code holder carries a row's codes two cycles beside the error
+accumulation before writing them into that row's segment. All four segments
+then hold the same block in cycle 13, when the packer selects. Every pipeline
+register sits behind a clock gate whose enable is the stage's valid, so a
+stage that holds no block draws no clock power.
 
 Output queue depth
 ------------------
@@ -307,9 +337,9 @@ the south for the error trees, decision, packer and output queue.
 
 The pixel pins are on M6 because over the west column M1 to M4 are blocked
 by the SRAMs and M5 and M7 run north and south. M6 is the only layer that can
-carry 258 signals east across the column. The M6 power straps keep off that
-span, and the input register sits about 45 um from the pins, just past the
-column. Signals route on M1 to M7, and M8 and M9 carry only power.
+carry 258 signals east across the column. The pins take the M6 tracks
+between the power straps, spread along the column, and the input register
+sits about 45 um from them, just past the column. Signals route on M1 to M7, and M8 and M9 carry only power.
 
 Power grid and IR budget
 ------------------------
@@ -338,7 +368,7 @@ The logic's current comes from the routed netlist's power at TT. We share the
      - fed along the M9 pins
    * - M5 and M6 straps, over the SRAMs too
      - 12 mV
-     - worst under the pixel-pin span
+     - worst over the SRAM columns
    * - M1 and M2 rails, vias from M2 to M5
      - 3 mV
      - under 0.5 mV at a 5.4 um strap pitch
@@ -348,15 +378,15 @@ M1 and M2 in parallel have about 28 ohm/um, and a segment between two M5
 straps drops j r p^2 / 8. Even with 150 mW of logic power spread over the
 29,000 um2 outside the SRAMs, that is under 0.5 mV.
 
-The weak spot is the west column under the pixel pins, where the M6 straps
-are missing and the M5 straps over the SRAMs are fed only from the M6 straps
-at both ends of the span. 258 pins at twice the M6 pitch need a span of about
-33 um. The SRAM current is 7.1 mA over 46.8 um of column height, or about
-25 uA/um for each of the six straps a net across the column. With the
-standard 0.12 um M5 strap (3.9 ohm/um) the drop is
-25 uA/um x 3.9 ohm/um x (33 um)^2 / 8 = 13 mV, more than its share once the
-rest of the path is added. The M5 straps over the west column are therefore
-0.504 um wide (0.92 ohm/um), which brings this to about 3 mV.
+The SRAM columns draw the most current for their area. An SRAM's 7.1 mA over
+its 46.8 um of height comes to about 25 uA/um in each of the six M5 straps a
+net that cross it (0.12 um wide, 3.9 ohm/um). With M6 straps every 5.4 um
+above them, a strap segment drops 25 uA/um x 3.9 ohm/um x (5.4 um)^2 / 8 =
+0.4 mV. This is why the pixel pins sit between the M6 straps rather than in a
+span without them. A span of 33 um (258 pins at twice the M6 pitch) with no
+M6 straps would feed those M5 segments only from its two ends, and the same
+segment would drop 25 x 3.9 x 33^2 / 8 = 13 mV, more than the straps' whole
+share.
 
 Clock tree
 ----------
