@@ -78,8 +78,8 @@ requirement.
      - At 12 lanes a 16-sample row does not split evenly and 64/12 is not a
        whole number of cycles.
      - minor
-     - Only 8 and 16 lanes, held by an elaboration assertion.
-     - elaboration assertion on ``LANES``
+     - Only 8 and 16 lanes, held by an elaboration check in the block path.
+     - the elaboration check, which stops the build at 12 lanes
    * - R10
      - With no sideband, a producer that resumes mid-tile after a core reset
        shifts every later tile.
