@@ -133,8 +133,8 @@ The reader issues a block only when a word slot in the output queue is free,
 so nothing after the SRAM read ever stalls. A slot is taken when the read is
 issued and returns when the word's last beat has left the queue. Counted from
 one SRAM read to the earliest read that can reuse its slot, that is L + 4 + r
-cycles, where r = 1 is the register in the credit return. At one read every 4 cycles the queue must hold
-ceil((L + 4 + r) / 4) words.
+cycles, where r = 1 is the register in the credit return. At one read every
+4 cycles the queue must hold ceil((L + 4 + r) / 4) words.
 
 With L = 16 and r = 1 a slot is held for 16 + 4 + 1 = 21 cycles. Reads at
 cycles 0, 4, 8, 12, 16 and 20 are all in flight before the first slot comes
@@ -199,9 +199,9 @@ through an AND gate, and that of the register port forces ``cfg_ack`` low, so
 no port accepts a transfer from the moment its reset pin falls, even with the
 clock stopped.
 
-The core reset passes one more register before it fans out to the core, and
-that copy is ORed into the enable of every clock gate in the core, and the
-register-port reset likewise in its own domain. Without it, a reset that
+The core reset passes one more register before it fans out, and that copy is
+ORed into the enable of every clock gate on ``clk``. The register-port reset
+is ORed into the gates on ``cfg_clk`` in the same way. Without this, a reset that
 arrives while the output queue is stalled would leave the beat counter and
 pointers behind closed gates. The output beat registers clear from the
 synchronizer's own output, so no beat moves while the pipelined copy is on its
@@ -235,8 +235,8 @@ The block counters count on ``clk``, because at full load blocks complete
 faster than ``cfg_clk`` could count them. A counter read asks the core for a
 snapshot under a request/acknowledge handshake. The core copies the counter
 into a 32-bit snapshot register, and the acknowledge crosses back only after
-that. The snapshot register is not reset by the core reset, and its gate's
-enable has no reset term, so it is loaded only for a request and never
+that. The snapshot register has no reset, and its gate's enable has no reset
+term, so it is loaded only for a request and never
 changes while the register port samples it. The minimum core reset also
 outlasts a capture that is under way. While the core is in reset a waiting
 read simply waits.
@@ -261,9 +261,9 @@ Modes
      - 1
      - both held inactive by the tester
 
-Scan flops replace every flop except the two reset synchronizers. They are
-stitched after placement into 16 chains, balanced within a few flops (about
-1,100 flops a chain at 17,500 flops), by location. The clock gates take
+Scan flops replace every flop except those of the reset synchronizers. They
+are stitched by location after placement into 16 chains, balanced within a
+few flops (about 1,100 flops a chain at the estimated 17,500). The clock gates take
 ``scan_en`` on their test enable, so every gated flop shifts. A chain that
 passes from one clock domain to the other does so through a lockup latch
 (``DLLx1``), and no chain ends on the first stage of a synchronizer.
@@ -321,7 +321,7 @@ the south for the error trees, decision, packer and output queue.
      - Place
    * - ``pix_data``, ``pix_valid``, ``pix_ready``
      - west, M6
-     - beside the west column, near the input register
+     - beside the west column, between the M6 straps
    * - ``out_data``, ``out_valid``, ``out_ready``, ``out_last``
      - east, M4
      - southern part, next to the output queue
