@@ -5,7 +5,7 @@ The plan was reviewed against the requirements from three sides: ordinary
 operation, limits and errors, and the budgets. Each fault below was shown with
 a concrete case worked through the plan. The last two rows came from a second
 reading of the reset cases. Every row's fix is in the design, and none eases a
-requirement.
+requirement. A ``+test=`` entry names a run of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
