@@ -63,7 +63,7 @@ module fbc
   logic [BEAT_BITS-1:0]       beat_data;
   logic                       beat_last;
   logic                       credit_return;
-  logic [COUNT_BITS-1:0]      counts [MODES];
+  logic [MODES*COUNT_BITS-1:0]  counts;
   logic                       mask_toggle;
   logic [2:0]                 mask;
   logic                       counter_request;

@@ -112,6 +112,10 @@ module fbc_beat_buffer
   assign out_data = current[BEAT_BITS-1:0];
 
   // The next beat never waits in front of an empty port.
-  assert property (@(posedge clk) disable iff (clear) !next_valid || current_valid);
+  always @(posedge clk) begin
+    if (!clear) begin
+      assert (!next_valid || current_valid);
+    end
+  end
 
 endmodule

@@ -13,7 +13,7 @@ module fbc_counter_snapshot
   input  logic                  scan_en,
   input  logic                  request,
   input  logic [1:0]            select,
-  input  logic [COUNT_BITS-1:0] counts [MODES],
+  input  logic [MODES*COUNT_BITS-1:0] counts,
   output logic                  acknowledge,
   output logic [COUNT_BITS-1:0] snapshot
 );
@@ -47,7 +47,7 @@ module fbc_counter_snapshot
   );
 
   always_ff @(posedge snapshot_clock) begin
-    snapshot <= counts[select];
+    snapshot <= counts[COUNT_BITS*select +: COUNT_BITS];
   end
 
 endmodule

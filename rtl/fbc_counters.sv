@@ -7,7 +7,7 @@ module fbc_counters
   input  logic                  scan_en,
   input  logic                  word_valid,
   input  logic [1:0]            word_mode,
-  output logic [COUNT_BITS-1:0] counts [MODES]
+  output logic [MODES*COUNT_BITS-1:0] counts
 );
 
   for (genvar mode = 0; mode < MODES; mode++) begin : counter
@@ -16,7 +16,7 @@ module fbc_counters
 
     fbc_clock_gate count_gate (
       .clk        (clk),
-      .enable     ((word_valid & (word_mode == mode)) | reset),
+      .enable     ((word_valid & (word_mode == 2'(mode))) | reset),
       .test_enable(scan_en),
       .gated_clk  (count_clock)
     );
@@ -30,7 +30,7 @@ module fbc_counters
       end
     end
 
-    assign counts[mode] = count;
+    assign counts[COUNT_BITS*mode +: COUNT_BITS] = count;
   end
 
 endmodule

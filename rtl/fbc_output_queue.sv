@@ -83,6 +83,10 @@ module fbc_output_queue
   end
 
   // Every word arrives with a slot reserved for it.
-  assert property (@(posedge clk) disable iff (reset) !word_valid || credit_return || (count != OCCUPANCY_BITS'(WORDS)));
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!word_valid || credit_return || (count != OCCUPANCY_BITS'(WORDS)));
+    end
+  end
 
 endmodule

@@ -89,6 +89,10 @@ module fbc_tile_buffer
   end
 
   // Reads and writes never meet in one set.
-  assert property (@(posedge clk) disable iff (reset) !(read_enable && write_valid && (read_set == write_set)));
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!(read_enable && write_valid && (read_set == write_set)));
+    end
+  end
 
 endmodule

@@ -90,7 +90,11 @@ module fbc_tile_control
   end
 
   // No beat lands in a set whose tile waits to be read, and no credit comes back unreserved.
-  assert property (@(posedge clk) disable iff (reset) !write_valid || !set_full[write_set]);
-  assert property (@(posedge clk) disable iff (reset) !credit_return || issue || (credits != CREDIT_BITS'(QUEUE_WORDS)));
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!write_valid || !set_full[write_set]);
+      assert (!credit_return || issue || (credits != CREDIT_BITS'(QUEUE_WORDS)));
+    end
+  end
 
 endmodule

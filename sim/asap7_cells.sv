@@ -19,7 +19,9 @@ module ICGx2_ASAP7_75t_L (
 
 endmodule
 
-// Clear (SETN low) wins over preset (RESETN low), as in the Liberty view.
+// Clear (SETN low) wins over preset (RESETN low), as in the Liberty view. The
+// output follows both pins by level, so a reset that is already low at time
+// zero acts without an edge.
 module DFFASRHQNx1_ASAP7_75t_L (
   input  logic CLK,
   input  logic D,
@@ -28,16 +30,20 @@ module DFFASRHQNx1_ASAP7_75t_L (
   output logic QN
 );
 
+  logic stored;
+
   always_ff @(posedge CLK or negedge RESETN or negedge SETN) begin
     if (!SETN) begin
-      QN <= 1'b0;
+      stored <= 1'b0;
     end
     else if (!RESETN) begin
-      QN <= 1'b1;
+      stored <= 1'b1;
     end
     else begin
-      QN <= !D;
+      stored <= !D;
     end
   end
+
+  assign QN = !SETN ? 1'b0 : (!RESETN ? 1'b1 : stored);
 
 endmodule

@@ -26,7 +26,7 @@ module fbc_register_tb;
   logic                  config_reset_n;
   logic                  core_reset_config_n;
   logic                  config_reset_core_n;
-  logic [COUNT_BITS-1:0] counts [MODES];
+  logic [MODES*COUNT_BITS-1:0]  counts;
   logic                  mask_toggle;
   logic [2:0]            mask;
   logic                  counter_request;
