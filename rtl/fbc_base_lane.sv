@@ -15,6 +15,9 @@ module fbc_base_lane (
 );
 
   logic [15:0] key;
+  logic [15:0] correction;
+  logic [15:0] save_sum;
+  logic [15:0] save_carry;
   logic [15:0] difference;
   logic [9:0]  headroom;
 
@@ -36,10 +39,12 @@ module fbc_base_lane (
   logic [9:0]  second_headroom;
 
   // Offset v - L from the ordered keys: the sample's sign and the base's key
-  // bit correct for the key of a negative value being one above -v.
+  // bit correct for the key of a negative value being one below -v.
   always_comb begin
     key = sample[15] ? {1'b0, ~sample[14:0]} : {1'b1, sample[14:0]};
-    difference = key + ~base_key + {15'd0, sample[15]} + {15'd0, base_key[15]};
+    correction = {14'd0, sample[15] && base_key[15], sample[15] ^ base_key[15]};
+    save_sum = key ^ ~base_key ^ correction;
+    save_carry = ((key & ~base_key) | (key & correction) | (~base_key & correction)) << 1;
     if (!sample[15] && sample[14:11] == 4'b1111) begin
       headroom = ~sample[9:0];
     end
@@ -47,6 +52,14 @@ module fbc_base_lane (
       headroom = 10'h3FF;
     end
   end
+
+  fbc_fast_adder #(
+    .WIDTH(16)
+  ) offset_adder (
+    .first (save_sum),
+    .second(save_carry),
+    .sum   (difference)
+  );
 
   always_ff @(posedge first_clock) begin
     first_difference <= difference;

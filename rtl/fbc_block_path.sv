@@ -71,7 +71,8 @@ module fbc_block_path
     end
   end
 
-  assign word_valid = block_stage[BLOCK_PATH_LATENCY];
+  // A reset drops the word of its first cycle too
+  assign word_valid = block_stage[BLOCK_PATH_LATENCY] && !reset;
 
   // Encode register
   fbc_clock_gate encode_gate (

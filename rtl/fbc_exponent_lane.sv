@@ -54,7 +54,8 @@ module fbc_exponent_lane (
     first_target <= target;
   end
 
-  // Saturation and norm(32m, target)
+  // Saturation and norm(32m, target). A subnormal result has a target of at
+  // most five, the leading zeros of a nonzero m.
   always_comb begin
     rounded = {1'b0, first_truncated} + {6'd0, first_round_up};
     kept = rounded[6] ? 6'd63 : rounded[5:0];
@@ -74,7 +75,7 @@ module fbc_exponent_lane (
       reconstruction = {first_target - {2'd0, leading}, normalized[4:0], 5'd0};
     end
     else begin
-      reconstruction = {9'd0, kept} << (first_target + 5'd4);
+      reconstruction = {4'd0, kept, 5'd0} << (first_target[2:0] - 3'd1);
     end
   end
 

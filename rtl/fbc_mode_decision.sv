@@ -23,13 +23,25 @@ module fbc_mode_decision
   logic             mode_clock;
 
   // error[i] <= error[j] for i < j
-  always_comb begin
-    allowed = {1'b1, mask[2:0]};
-    for (int i = 0; i < MODES; i++) begin
-      for (int j = 0; j < MODES; j++) begin
-        ordered[i][j] = (i < j) && (error[i] <= error[j]);
+  for (genvar i = 0; i < MODES; i++) begin : row
+    for (genvar j = 0; j < MODES; j++) begin : column
+      if (i < j) begin : pair
+        fbc_fast_compare #(
+          .WIDTH(ERROR_BITS)
+        ) compare (
+          .first    (error[i]),
+          .second   (error[j]),
+          .not_above(ordered[i][j])
+        );
+      end
+      else begin : unused
+        assign ordered[i][j] = 1'b0;
       end
     end
+  end
+
+  always_comb begin
+    allowed = {1'b1, mask[2:0]};
     for (int i = 0; i < MODES; i++) begin
       best[i] = allowed[i];
       for (int j = 0; j < MODES; j++) begin

@@ -130,13 +130,13 @@ module fbc_range_analyzer
     logic [15:0] unused_high;
     logic [15:0] unused_low;
 
-    fbc_range_select low_select (
+    fbc_range_merge low_select (
       .key (quad_low_register[c]),
       .low (channel_low[c]),
       .high(unused_high)
     );
 
-    fbc_range_select high_select (
+    fbc_range_merge high_select (
       .key (quad_high_register[c]),
       .low (unused_low),
       .high(channel_high[c])

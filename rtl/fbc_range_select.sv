@@ -12,10 +12,19 @@ module fbc_range_select (
   logic highest [4];
 
   // pair compares, key[i] <= key[j] for i < j
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        ordered[i][j] = (i < j) && (key[i] <= key[j]);
+  for (genvar i = 0; i < 4; i++) begin : row
+    for (genvar j = 0; j < 4; j++) begin : column
+      if (i < j) begin : pair
+        fbc_fast_compare #(
+          .WIDTH(16)
+        ) compare (
+          .first    (key[i]),
+          .second   (key[j]),
+          .not_above(ordered[i][j])
+        );
+      end
+      else begin : unused
+        assign ordered[i][j] = 1'b0;
       end
     end
   end
