@@ -28,6 +28,8 @@ module fbc_beat_buffer
   logic [ENTRY_BITS-1:0] current;
   logic [ENTRY_BITS-1:0] next;
   logic [ENTRY_BITS-1:0] incoming;
+  logic [ENTRY_BITS-1:0] current_sent;
+  logic [ENTRY_BITS-1:0] next_moved;
   logic [ENTRY_BITS-1:0] current_taken;
   logic [ENTRY_BITS-1:0] current_waiting;
   logic [ENTRY_BITS-1:0] next_taken;
@@ -44,6 +46,8 @@ module fbc_beat_buffer
   assign next_valid = next[ENTRY_BITS-1];
   assign incoming = {1'b1, beat_last, beat_data};
   assign space = !next_valid;
+  assign current_sent = {1'b0, current[ENTRY_BITS-2:0]};
+  assign next_moved = {1'b0, next[ENTRY_BITS-2:0]};
 
   // Legs for out_ready high (taken) and low (waiting)
   always_comb begin
@@ -54,7 +58,7 @@ module fbc_beat_buffer
       current_taken = incoming;
     end
     else begin
-      current_taken = {1'b0, current[ENTRY_BITS-2:0]};
+      current_taken = current_sent;
     end
 
     if (current_valid || !beat_valid) begin
@@ -64,7 +68,7 @@ module fbc_beat_buffer
       current_waiting = incoming;
     end
 
-    next_taken = {1'b0, next[ENTRY_BITS-2:0]};
+    next_taken = next_moved;
 
     if (current_valid && beat_valid) begin
       next_waiting = incoming;
