@@ -1036,8 +1036,8 @@ module fbc_tb;
     keep_traffic(RANDOM, RANDOM);
     wait_tiles_completed(tiles_completed + 2, 3000);
     wait_clk(rnd_range(10, 100));
-    while (beat_index != 2) @(clk_edge);
-    mid_clk();
+    while (beat_index != 2 || !pix_valid || !pix_ready) @(clk_edge);
+    #(period_ns * 0.4);
     first_tile = tiles.size();
     rst_n = 1'b0;
     cfg_post(1'b0, 4'd4, 32'b0);
@@ -1081,22 +1081,26 @@ module fbc_tb;
     release_cfg_reset();
     cfg_wait();
 
-    // register-port reset alone after a single mask write: tiles keep the applied mask
-    both_resets_now();
-    cfg_write(4'd0, 32'hA);
-    keep_traffic(FULL, HIGH);
-    wait_tiles_completed(tiles_completed + 2, 3000);
-    mid_clk();
-    first_tile = tiles.size();
-    cfg_rst_n = 1'b0;
-    cfg_post(1'b0, 4'd0, 32'b0);
-    wait_clk(700);
-    hold_cfg_reset();
-    release_cfg_reset();
-    cfg_read(4'd0, value);
-    wait_tile_read_after(last_mask_ack(), 3000);
-    for (int t = first_tile; t < tiles.size() && t < first_tile + 2; t++)
-      if (tiles[t].alive != 8'h04) fail($sformatf("tile %0d coded during the register-port reset: possible masks%s, expected a", t, mask_list(tiles[t].alive)));
+    // register-port reset alone after one mask write and after two, so that the toggle has either value:
+    // tiles coded during the reset keep the applied mask
+    for (int writes = 1; writes <= 2; writes++) begin
+      both_resets_now();
+      repeat (writes) cfg_write(4'd0, 32'hA);
+      keep_traffic(FULL, HIGH);
+      wait_tiles_completed(tiles_completed + 2, 3000);
+      mid_clk();
+      first_tile = tiles.size();
+      cfg_rst_n = 1'b0;
+      cfg_post(1'b0, 4'd0, 32'b0);
+      wait_clk(700);
+      hold_cfg_reset();
+      release_cfg_reset();
+      cfg_read(4'd0, value);
+      wait_tile_read_after(last_mask_ack(), 3000);
+      for (int t = first_tile; t < tiles.size() && t < first_tile + 2; t++)
+        if (tiles[t].alive != 8'h04)
+          fail($sformatf("tile %0d coded during the register-port reset: possible masks%s, expected a", t, mask_list(tiles[t].alive)));
+    end
 
     // both resets together, with accesses in the first cycle after
     cfg_write(4'd0, 32'hB);
