@@ -1,0 +1,56 @@
+# Placement: global placement, scan stitching, repair and legalization
+
+set design_input $::env(BUILD)/floorplan/fbc.odb
+source flow/setup.tcl
+source flow/scan.tcl
+read_sdc $::env(FUNC_SDC)
+set block [ord::get_db_block]
+
+# Tiny cells congest the pins, as in the kit's own flow.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+global_placement -timing_driven -density 0.60
+
+# Chains follow the global placement, before any cell is legalized.
+scan_stitch 16 $::env(BUILD)/place/scan_chains.txt
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Checks for CI: every endpoint constrained, every supply pin connected
+estimate_parasitics -placement
+with_output_to_variable setup_report {
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+}
+puts $setup_report
+if {[regexp {There are (\d+) unconstrained endpoints} $setup_report -> count]} {
+  error "place: $count unconstrained endpoints"
+}
+
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  error "place: $unconnected supply pins unconnected"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Reports
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
+
+write_db $::env(BUILD)/place/fbc.odb
+write_def $::env(BUILD)/place/fbc.def
