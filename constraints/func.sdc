@@ -16,10 +16,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a typical view only, so its delays and checks carry 10%.
+# The SRAM has a typical view only, so its delays and setup checks carry 10%.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
 
 # Scan shift is off in functional operation, so the scan multiplexers and the

@@ -25,14 +25,19 @@ foreach lib [concat $logic_libs [list $flop_lib $sram_lib]] {
 
 # RTL in the order that design.json gives
 set rtl [exec python3 -c {import json; print(*json.load(open("design.json"))["files"])}]
-read_slang --threads 4 --top $top {*}$rtl
+read_slang --threads 4 --ignore-assertions --top $top {*}$rtl
 hierarchy -check -top $top
 
 yosys proc -latches error
+
+# A flop's output net has a name in every module it passes through. Marking the
+# one in the module that assigns it makes that name win after flattening.
+setattr -set register_output 1 {t:$*dff*} {%co:+[Q]} w:* %i
 flatten
 
-# Replicated registers (a keep attribute on the variable) would otherwise be
-# merged back into one flop with the whole fanout.
+# Registers that the RTL replicates on purpose carry a keep attribute. One on
+# the variable is moved to its flops, or the copies would be merged back into
+# one flop with the whole fanout.
 setattr -set keep 1 a:keep w:* %i {%ci1:+[Q]} {t:$*dff*} %i
 
 # Generic synthesis. Adder chains become carry-save trees here, and the kit's
@@ -80,6 +85,5 @@ foreach lib [concat $logic_libs [list $flop_lib $sram_lib]] {
 }
 tee -o $out/check.txt check
 tee -o $out/stat.txt stat {*}$stat_args
-tee -o $out/stat.json stat -json {*}$stat_args
 
 write_verilog -noattr -noexpr -nohex -nodec $out/$top.v

@@ -1,6 +1,9 @@
 include = "signoff/fbc.limits.toml"
 design = "design.json"
 
+# In shift the tester drives both clocks in phase; in func the SDC cuts them apart.
+related_clocks = [["cfg_clk", "clk"]]
+
 [files]
 synth = "build/fbc/synth/fbc.v"
 odb = "build/fbc/final/fbc.odb"
@@ -34,5 +37,36 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each asserted at once and released through a two-flop synchronizer in each clock domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["register_port.counter_request", "counter_snapshot.acknowledge", "register_port.mask_toggle"]
+reason = "single-bit request, acknowledge and mask toggle, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["register_port.mask"]
+to = ["mask_receiver.core_mask"]
+reason = "the mask is held on cfg_clk and loaded into the core only on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["register_port.counter_select"]
+to = ["counter_snapshot.snapshot"]
+reason = "the select is held for the whole request, and the snapshot is clocked only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["counter_snapshot.snapshot"]
+to = ["cfg_rdata"]
+reason = "the snapshot holds while the acknowledge is high, and cfg_rdata loads it only on the synchronized acknowledge"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[3]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "MODE_MASK takes only bits 2 to 0 of a write and every other register is read-only, so the other write-data bits are read nowhere"
+
 [power]
 workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
