@@ -264,6 +264,8 @@ module fbc_tb;
   int latency_min = 1000;
   int latency_tiles = 0;
   longint words_per_mode[4];
+  int last_word_mode = -1;
+  longint mode_changes = 0;
   longint edges_since_release = 1000;
   longint cfg_edges_since_release = 1000;
 
@@ -338,6 +340,8 @@ module fbc_tb;
       void'(expected.pop_front());
       words_checked++;
       words_per_mode[block_mode[gid]]++;
+      if (block_mode[gid] != last_word_mode) mode_changes++;
+      last_word_mode = block_mode[gid];
     end
   endtask
 
@@ -1217,11 +1221,13 @@ module fbc_tb;
   endtask
 
   task automatic test_alternating();
-    test_case_masks(2);
+    test_case_masks(1);
     ready_mode = RANDOM;
     ready_probability = 70;
     send_tiles(0, case_tiles);
     wait_drain(2000 * case_tiles);
+    $display("%0d mode changes between consecutive words", mode_changes);
+    if (mode_changes < words_checked * 9 / 10) fail("consecutive blocks seldom changed mode, so the run does not test code holding");
   endtask
 
   // Main
