@@ -187,14 +187,16 @@ mode codes in one cycle.
 The tile buffer has room for two tiles. A tile's blocks are read from it one
 at a time. The first block of a tile is read at edge ``T + 2``, where ``T``
 is the edge at which the tile's last pixel beat was transferred, provided the
-output queue has room for the word. The first beat of that block's word is
-offered (``out_valid`` rises) at edge ``T + 2 + 16``: the latency from a
-block's read to its first beat is 16 cycles when ``out_ready`` has been high,
-and never more than 24. Later blocks follow every ``64 / LANES`` cycles
-unless the output queue is full.
+output queue has room for the word. The latency from a block's read to its
+first beat is 16 cycles while ``out_ready`` is high: ``out_valid`` is first
+seen high at edge ``T + 2 + 16`` for the first word of the tile. Later blocks
+follow every ``64 / LANES`` cycles unless the output queue is full. With the
+receiver stalling, a word waits in the queue and the latency grows by the
+stall.
 
-``pix_ready`` is low while the buffer has no room for the next beat: at most
-one tile can wait behind the tile being read.
+``pix_ready`` is high whenever the tile buffer has room for the next beat and
+the core is out of reset, and low otherwise. At most one complete tile can
+wait behind the tile being read.
 
 Register map
 ------------
@@ -257,18 +259,19 @@ moment the pin falls, with or without ``clk``. While ``cfg_rst_n`` is low,
 ``cfg_ack`` is low in the same way. No port accepts a transfer while the
 logic behind it is in reset.
 
-A core reset alone drops every partial tile, every block in flight and every
-word not yet sent completely, and clears the counters. The producer and the
+A core reset alone drops every tile not yet read completely, every block in
+flight and every word not yet sent completely, and clears the counters. The producer and the
 receiver restart at a tile boundary and at a word boundary. ``MODE_MASK``
 keeps its value, and the port sends it to the core again when the core
 leaves reset, so the first tile after a core reset uses the mask that the
 register reads. A counter read that is waiting when ``rst_n`` falls
-completes after the core leaves reset and returns the count at that time. A
+completes within 10 ``cfg_clk`` cycles after ``rst_n`` rises and returns the
+count at that time. A
 counter read whose acknowledge is already on its way is not disturbed,
 because the snapshot register is not reset.
 
 A register-port reset alone sets ``MODE_MASK`` to its reset value and ends
-any access. The core keeps coding with its applied mask while ``cfg_rst_n``
+any access. The host lowers ``cfg_req`` during the reset. The core keeps coding with its applied mask while ``cfg_rst_n``
 is low, and takes the reset value of ``MODE_MASK`` from the first tile read
 8 or more ``clk`` cycles after ``cfg_rst_n`` has been high for 4 ``cfg_clk``
 cycles.
@@ -301,7 +304,7 @@ counter read and a block decided           the count read includes the block or 
 read and write of one tile-buffer set      cannot meet: a set is written only from the cycle after its tile's last block read
 core reset and a pixel beat                the beat is dropped if ``rst_n`` is low at its edge
 core reset and a code-word beat            the beat counts as sent only if ``rst_n`` is high at its edge; the rest of the word is dropped
-register reset and a register access       the access is dropped; the host restarts it after the reset
+register reset and a register access       the access is dropped; the host lowers ``cfg_req`` and restarts it after the reset
 core reset and a counter read              the read waits for the core, or completes undisturbed, as `Resets`_ says
 ========================================== =============================================
 
