@@ -1,8 +1,9 @@
 // Output beat buffer at the east pins: the current beat drives the port and
-// the next beat waits behind it. Both registers are loaded through two-way
-// multiplexers whose select is the live out_ready, and everything else in
-// them comes from registers, so a beat advances on the ready of its own
-// cycle. The queue sees only the registered space (the next register empty).
+// the next beat waits behind it. The current register is loaded through a
+// two-way multiplexer whose select is the live out_ready and whose inputs
+// come from registers, so a beat advances on the ready of its own cycle. Of
+// the next register only the valid bit sees out_ready, which keeps that
+// input's fanout to one register. The queue sees only the registered space.
 module fbc_beat_buffer
   import fbc_pkg::*;
 (
@@ -29,11 +30,9 @@ module fbc_beat_buffer
   logic [ENTRY_BITS-1:0] next;
   logic [ENTRY_BITS-1:0] incoming;
   logic [ENTRY_BITS-1:0] current_sent;
-  logic [ENTRY_BITS-1:0] next_moved;
   logic [ENTRY_BITS-1:0] current_taken;
   logic [ENTRY_BITS-1:0] current_waiting;
-  logic [ENTRY_BITS-1:0] next_taken;
-  logic [ENTRY_BITS-1:0] next_waiting;
+  logic                  next_fill;
   logic [ENTRY_BITS-1:0] current_load;
   logic [ENTRY_BITS-1:0] next_load;
   logic                  current_valid;
@@ -47,7 +46,7 @@ module fbc_beat_buffer
   assign incoming = {1'b1, beat_last, beat_data};
   assign space = !next_valid;
   assign current_sent = {1'b0, current[ENTRY_BITS-2:0]};
-  assign next_moved = {1'b0, next[ENTRY_BITS-2:0]};
+  assign next_fill = current_valid & beat_valid;
 
   // Legs for out_ready high (taken) and low (waiting)
   always_comb begin
@@ -67,19 +66,13 @@ module fbc_beat_buffer
     else begin
       current_waiting = incoming;
     end
-
-    next_taken = next_moved;
-
-    if (current_valid && beat_valid) begin
-      next_waiting = incoming;
-    end
-    else begin
-      next_waiting = next;
-    end
   end
 
   assign current_load = out_ready ? current_taken : current_waiting;
-  assign next_load = out_ready ? next_taken : next_waiting;
+
+  // The next beat is copied whenever it arrives behind a valid one, but
+  // counts only if the current beat is not taken in the same cycle.
+  assign next_load = {!out_ready & (next_valid | next_fill), next_fill ? incoming[ENTRY_BITS-2:0] : next[ENTRY_BITS-2:0]};
   // Clear from the first edge of a core reset, so that no beat moves while
   // the pipelined reset is still on its way.
   assign clear = reset | !reset_n;

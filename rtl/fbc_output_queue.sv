@@ -2,7 +2,9 @@
 // beat buffer one 128-bit beat at a time, lowest bits first. A beat moves
 // whenever the beat buffer's registered state shows room, so the queue never
 // looks at out_ready. Each word's slot was reserved by the reader when the
-// block was read, and its credit returns as the fourth beat leaves.
+// block was read, and its credit returns as the fourth beat leaves. The
+// head beat is chosen by a one-hot register over every beat of every slot,
+// so that each select bit drives only one beat's worth of the multiplexer.
 module fbc_output_queue
   import fbc_pkg::*;
 #(
@@ -21,37 +23,42 @@ module fbc_output_queue
 );
 
   localparam int POINTER_BITS = $clog2(WORDS);
+  localparam int WORD_BEATS = WORD_BITS / BEAT_BITS;
+  localparam int BEATS = WORDS * WORD_BEATS;
+  localparam logic [BEATS-1:0] LAST_BEATS = {WORDS{1'b1, (WORD_BEATS - 1)'(0)}};
   localparam int OCCUPANCY_BITS = $clog2(WORDS + 1);
   localparam int GATE_BITS = 128;
   localparam int GATES = WORD_BITS / GATE_BITS;
 
   logic [WORD_BITS-1:0]    slots [WORDS];
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
   logic [OCCUPANCY_BITS-1:0] count;
-  logic [1:0]              beat;
+  logic [BEATS-1:0]        head;
 
   assign beat_valid = (count != '0) & space;
-  assign beat_data = slots[read_pointer][BEAT_BITS*beat +: BEAT_BITS];
-  assign beat_last = (beat == 2'd3);
+  assign beat_last = |(head & LAST_BEATS);
   assign credit_return = beat_valid & beat_last;
+
+  // Head beat
+  always_comb begin
+    beat_data = '0;
+    for (int index = 0; index < BEATS; index++) begin
+      beat_data = beat_data | (slots[index / WORD_BEATS][BEAT_BITS*(index % WORD_BEATS) +: BEAT_BITS] & {BEAT_BITS{head[index]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
-      read_pointer <= '0;
       count <= '0;
-      beat <= 2'd0;
+      head <= BEATS'(1);
     end
     else begin
       if (word_valid) begin
         write_pointer <= (write_pointer == POINTER_BITS'(WORDS - 1)) ? '0 : write_pointer + POINTER_BITS'(1);
       end
       if (beat_valid) begin
-        beat <= beat + 2'd1;
-      end
-      if (credit_return) begin
-        read_pointer <= (read_pointer == POINTER_BITS'(WORDS - 1)) ? '0 : read_pointer + POINTER_BITS'(1);
+        head <= {head[BEATS-2:0], head[BEATS-1]};
       end
       count <= count + OCCUPANCY_BITS'(word_valid) - OCCUPANCY_BITS'(credit_return);
     end
