@@ -335,6 +335,11 @@ module fbc_register_tb;
           fail("counter read completed while the core was in reset");
         end
         rst_n = 1'b1;
+        release_time = $realtime;
+        wait (cfg_ack);
+        if ($realtime - release_time > 10 * CONFIG_PERIOD) begin
+          fail($sformatf("waiting counter read took %0.1f ns after rst_n rose", $realtime - release_time));
+        end
       end
     join
     if (!seen.exists(result)) begin
