@@ -12,7 +12,6 @@
     "rtl/fbc_tile_control.sv",
     "rtl/fbc_tile_buffer.sv",
     "rtl/fbc_range_select.sv",
-    "rtl/fbc_range_merge.sv",
     "rtl/fbc_range_analyzer.sv",
     "rtl/fbc_exponent_lane.sv",
     "rtl/fbc_base_lane.sv",
