@@ -10,13 +10,14 @@ THREADS ?= 4
 FUNC_SDC ?= constraints/func.sdc
 OPENROAD := openroad -threads $(THREADS) -no_init -no_splash -exit
 OPENROAD_PYTHON := openroad -python -no_splash -exit
+PYTHON_EXE ?= python3
 
 include flow/synth.mk
 
 NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
 export DESIGN BUILD NETLIST FUNC_SDC
 
-.PHONY: all floorplan place ci-flow check-floorplan check-floorplan-fails stage-inputs
+.PHONY: all floorplan place picture ci-flow check-floorplan check-floorplan-fails stage-inputs
 all: place
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
@@ -45,6 +46,11 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(@D)/place.log
 
 stage-inputs:
+
+# Layout picture of the placed block
+picture: $(BUILD)/place/$(DESIGN).png
+$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/place/$(DESIGN).def $@
 
 # Checks
 # CI runs the flow through placement. It fails on a constraint that matches
