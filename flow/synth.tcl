@@ -40,8 +40,9 @@ flatten
 # one flop with the whole fanout.
 setattr -set keep 1 a:keep w:* %i {%ci1:+[Q]} {t:$*dff*} %i
 
-# Generic synthesis. Adder chains become carry-save trees here, and the kit's
-# full- and half-adder cells are left out because ABC maps the trees faster.
+# Generic synthesis. Adder chains become carry-save trees here. The kit's
+# full- and half-adder cells are left out, since mapped through them large
+# ASAP7 blocks came out slower than with ABC's own gates.
 synth -top $top -flatten -noabc -arith_tree -run coarse:
 opt_clean -purge
 
