@@ -10,6 +10,8 @@ module fbc_base_lane (
   input  logic [15:0] sample,
   input  logic [15:0] base_key,
   input  logic [3:0]  shift,
+  input  logic [9:0]  round_mask,
+  input  logic [9:0]  half,
   output logic [5:0]  code,
   output logic [9:0]  error
 );
@@ -25,11 +27,11 @@ module fbc_base_lane (
   logic [9:0]  first_headroom;
 
   logic [15:0] shifted;
-  logic [15:0] mask;
   logic [5:0]  truncated;
   logic [9:0]  remainder;
+  logic [9:0]  negated;
   logic [9:0]  complement;
-  logic        half;
+  logic        half_set;
   logic        sticky;
   logic        increment;
 
@@ -66,16 +68,24 @@ module fbc_base_lane (
     first_headroom <= headroom;
   end
 
-  // Rounding: the offset never reaches 64 before rounding
+  // Rounding: the offset never reaches 64 before rounding. The masks mark
+  // the bits below the shift and the bit just below it.
+  fbc_fast_adder #(
+    .WIDTH(10)
+  ) complement_adder (
+    .first (~remainder),
+    .second(10'd1),
+    .sum   (negated)
+  );
+
   always_comb begin
     shifted = first_difference >> shift;
-    mask = ~(16'hFFFF << shift);
     truncated = shifted[5:0];
-    remainder = first_difference[9:0] & mask[9:0];
-    complement = (~remainder + 10'd1) & mask[9:0];
-    half = ((first_difference & ~(mask >> 1) & mask) != 16'd0);
-    sticky = (first_difference & (mask >> 1)) != 16'd0;
-    increment = half && (sticky || truncated[0]) && (truncated != 6'd63);
+    remainder = first_difference[9:0] & round_mask;
+    complement = negated & round_mask;
+    half_set = (first_difference[9:0] & half) != 10'd0;
+    sticky = (first_difference[9:0] & (round_mask >> 1)) != 10'd0;
+    increment = half_set && (sticky || truncated[0]) && (truncated != 6'd63);
   end
 
   always_ff @(posedge second_clock) begin

@@ -17,10 +17,13 @@ module fbc_block_path
   output logic [1:0]            word_mode
 );
 
+  // Cycles after block_valid: encode register 1, range analysis 2 to 4,
+  // encoder input registers 3, lane results 6, error totals 8 to 7 +
+  // CYCLES_PER_BLOCK, then the mode, the packer and word_valid.
   localparam int ROW_BITS = LANES * SAMPLE_BITS;
   localparam int DECISION_CYCLE = BLOCK_PATH_LATENCY - 2;
   localparam int PACK_CYCLE = BLOCK_PATH_LATENCY - 1;
-  localparam int HEADER_BITS = 136;
+  localparam int HEADER_BITS = MODES + 80 + 32 + 20;
   localparam int HEADER_COPIES = (PACK_CYCLE - 4) / CYCLES_PER_BLOCK;
   localparam int MASK_COPY = (DECISION_CYCLE - 4) / CYCLES_PER_BLOCK;
   localparam int MODE_COPIES = 8;
@@ -32,6 +35,7 @@ module fbc_block_path
 
   logic [BLOCK_PATH_LATENCY:1] block_stage;
   logic                        encode_clock;
+  logic [BLOCK_BITS-1:0]       block_keys;
   logic [BLOCK_BITS-1:0]       encode;
   logic [MODES-1:0]            encode_mask;
   logic                        source_active;
@@ -46,6 +50,8 @@ module fbc_block_path
   logic [4:0]                  block_exponent [4][4];
   logic [15:0]                 base_key [4];
   logic [3:0]                  shift [4];
+  logic [9:0]                  round_mask [4];
+  logic [9:0]                  half [4];
   logic [19:0]                 header_exponents;
   logic [31:0]                 header_offsets;
   logic [79:0]                 header_bases;
@@ -82,8 +88,18 @@ module fbc_block_path
     .gated_clk  (encode_clock)
   );
 
+  // The encode register holds each sample as its ordered key (the
+  // sign-ordered value plus 32768, with -0 just below +0), which the range
+  // analysis compares directly. The rows turn back into halves.
+  always_comb begin
+    for (int i = 0; i < BLOCK_SAMPLES; i++) begin
+      automatic logic [15:0] h = block_data[SAMPLE_BITS * i +: SAMPLE_BITS];
+      block_keys[SAMPLE_BITS * i +: SAMPLE_BITS] = {!h[15], h[14:0] ^ {15{h[15]}}};
+    end
+  end
+
   always_ff @(posedge encode_clock) begin
-    encode <= block_data;
+    encode <= block_keys;
     encode_mask <= block_mask;
   end
 
@@ -116,8 +132,44 @@ module fbc_block_path
     .gated_clk  (row_clock)
   );
 
-  always_ff @(posedge row_clock) begin
-    row <= encode[ROW_BITS * source_step +: ROW_BITS];
+  // The row select is one-hot and kept in four copies, each for a quarter
+  // of the row, so that it doesn't fan out to the whole row.
+  for (genvar part = 0; part < 4; part++) begin : row_part
+    localparam int PART_BITS = ROW_BITS / 4;
+
+    logic [CYCLES_PER_BLOCK-1:0] select;
+    logic [PART_BITS-1:0]        chosen;
+    logic [PART_BITS-1:0]        chosen_samples;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        select <= '0;
+      end
+      else if (block_valid) begin
+        select <= CYCLES_PER_BLOCK'(1);
+      end
+      else begin
+        select <= select << 1;
+      end
+    end
+
+    always_comb begin
+      chosen = '0;
+      for (int step = 0; step < CYCLES_PER_BLOCK; step++) begin
+        chosen = chosen | ({PART_BITS{select[step]}} & encode[ROW_BITS * step + PART_BITS * part +: PART_BITS]);
+      end
+    end
+
+    always_comb begin
+      for (int n = 0; n < PART_BITS / SAMPLE_BITS; n++) begin
+        automatic logic [15:0] key = chosen[SAMPLE_BITS * n +: SAMPLE_BITS];
+        chosen_samples[SAMPLE_BITS * n +: SAMPLE_BITS] = {!key[15], key[14:0] ^ {15{!key[15]}}};
+      end
+    end
+
+    always_ff @(posedge row_clock) begin
+      row[PART_BITS * part +: PART_BITS] <= chosen_samples;
+    end
   end
 
   // Range analysis
@@ -126,17 +178,19 @@ module fbc_block_path
     .reset           (reset),
     .scan_en         (scan_en),
     .block_valid     (block_stage[1]),
-    .block           (encode),
+    .block_keys      (encode),
     .exponent        (exponent),
     .quad_exponent   (quad_exponent),
     .base_key        (base_key),
     .shift           (shift),
+    .round_mask      (round_mask),
+    .half            (half),
     .header_exponents(header_exponents),
     .header_offsets  (header_offsets),
     .header_bases    (header_bases)
   );
 
-  // Headers and mask, carried until the decision and the packer
+  // Mask, bases, offsets and exponents, carried until the decision and the packer
   fbc_clock_gate analysis_mask_gate (
     .clk        (clk),
     .enable     (block_stage[3] || reset),
@@ -210,6 +264,8 @@ module fbc_block_path
     .row        (row),
     .base_key   (base_key),
     .shift      (shift),
+    .round_mask (round_mask),
+    .half       (half),
     .error_total(error_total[2]),
     .fields     (base_fields)
   );

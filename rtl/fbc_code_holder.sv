@@ -28,7 +28,8 @@ module fbc_code_holder
   logic [SEGMENT_BITS-1:0] first_carry;
   logic [SEGMENT_BITS-1:0] second_carry;
 
-  always_ff @(posedge clk) begin
+  // Control, kept apart from the other encoders' copies
+  (* keep *) always_ff @(posedge clk) begin
     if (reset) begin
       first_valid <= 1'b0;
       second_valid <= 1'b0;

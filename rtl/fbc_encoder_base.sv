@@ -13,6 +13,8 @@ module fbc_encoder_base
   input  logic [LANES*SAMPLE_BITS-1:0]        row,
   input  logic [15:0]                         base_key [4],
   input  logic [3:0]                          shift [4],
+  input  logic [9:0]                          round_mask [4],
+  input  logic [9:0]                          half [4],
   output logic [ERROR_BITS-1:0]               error_total,
   output logic [BLOCK_SAMPLES*6-1:0]          fields
 );
@@ -24,8 +26,10 @@ module fbc_encoder_base
   logic [LANES*6-1:0]           codes;
   logic [LANES*10-1:0]          errors;
 
-  // stage 0 is the input register, stages 1 to 3 the lanes
-  always_ff @(posedge clk) begin
+  // Stage 0 is the input register, stages 1 to 3 the lanes. Each encoder
+  // keeps its own control flops, which synthesis would otherwise merge
+  // across the encoders into one with the fanout of all.
+  (* keep *) always_ff @(posedge clk) begin
     if (reset) begin
       for (int s = 0; s < 4; s++) begin
         stage_valid[s] <= 1'b0;
@@ -71,6 +75,8 @@ module fbc_encoder_base
       .sample      (samples[SAMPLE_BITS * j +: SAMPLE_BITS]),
       .base_key    (base_key[j % 4]),
       .shift       (shift[j % 4]),
+      .round_mask  (round_mask[j % 4]),
+      .half        (half[j % 4]),
       .code        (codes[6 * j +: 6]),
       .error       (errors[10 * j +: 10])
     );

@@ -21,11 +21,15 @@ module fbc_encoder_exponent
   logic [2:0]                   stage_step [4];
   logic                         stage_clock [4];
   logic [LANES*SAMPLE_BITS-1:0] samples;
+  logic [1:0]                   row_quad [LANES/4];
+  logic [1:0]                   quad [LANES/4];
   logic [LANES*7-1:0]           codes;
   logic [LANES*15-1:0]          errors;
 
-  // stage 0 is the input register, stages 1 to 3 the lanes
-  always_ff @(posedge clk) begin
+  // Stage 0 is the input register, stages 1 to 3 the lanes. Each encoder
+  // keeps its own control flops, which synthesis would otherwise merge
+  // across the encoders into one with the fanout of all.
+  (* keep *) always_ff @(posedge clk) begin
     if (reset) begin
       for (int s = 0; s < 4; s++) begin
         stage_valid[s] <= 1'b0;
@@ -58,17 +62,29 @@ module fbc_encoder_exponent
     );
   end
 
+  // Sample i = LANES * step + j of lane j is in channel i[1:0] and quad
+  // {i[5], i[3]}. Each pixel's quad is registered with its samples, so the
+  // step doesn't fan out to every target select.
+  always_comb begin
+    for (int p = 0; p < LANES / 4; p++) begin
+      automatic logic [5:0] index = 6'(LANES * row_step + 4 * p);
+      row_quad[p] = {index[5], index[3]};
+    end
+  end
+
   always_ff @(posedge stage_clock[0]) begin
     samples <= row;
   end
 
-  // Lane j codes sample LANES * step + j: channel i[1:0], quad {i[5], i[3]}
+  // one copy for each pixel, though equal for several
+  (* keep *) always_ff @(posedge stage_clock[0]) begin
+    quad <= row_quad;
+  end
+
   for (genvar j = 0; j < LANES; j++) begin : lane
-    logic [5:0] index;
     logic [4:0] lane_target;
 
-    assign index = 6'(LANES * stage_step[0] + j);
-    assign lane_target = target[j % 4][{index[5], index[3]}];
+    assign lane_target = target[j % 4][quad[j / 4]];
 
     fbc_exponent_lane encode (
       .first_clock (stage_clock[1]),

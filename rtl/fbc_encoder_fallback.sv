@@ -23,8 +23,10 @@ module fbc_encoder_fallback
   logic [LANES*7-1:0]           codes;
   logic [LANES*9-1:0]           errors;
 
-  // stage 0 is the input register, stages 1 to 3 the lanes
-  always_ff @(posedge clk) begin
+  // Stage 0 is the input register, stages 1 to 3 the lanes. Each encoder
+  // keeps its own control flops, which synthesis would otherwise merge
+  // across the encoders into one with the fanout of all.
+  (* keep *) always_ff @(posedge clk) begin
     if (reset) begin
       for (int s = 0; s < 4; s++) begin
         stage_valid[s] <= 1'b0;

@@ -1,8 +1,10 @@
 // Error accumulation of one encoder: the lane errors of a row are summed in
 // groups of four, and the group sums of every row of the block are added into
 // the block's total, which holds from the last row until the next block starts.
-// Both stages reduce their operands in carry-save form and end in one fast
-// adder. The running total joins last, after the first-row select has settled.
+// Both stages reduce their operands in carry-save form and end in fast
+// adders. The first row of a block is summed apart from the running total
+// and selected at the end, so the first-row flag has the whole cycle to fan
+// out.
 module fbc_error_tree
   import fbc_pkg::*;
 #(
@@ -42,10 +44,11 @@ module fbc_error_tree
   logic [GROUP_WIDTH-1:0] group_sum [GROUPS];
   logic [ERROR_BITS-1:0]  total_save_sum;
   logic [ERROR_BITS-1:0]  total_save_carry;
-  logic [ERROR_BITS-1:0]  running;
-  logic [ERROR_BITS-1:0]  total_next;
+  logic [ERROR_BITS-1:0]  started;
+  logic [ERROR_BITS-1:0]  continued;
 
-  always_ff @(posedge clk) begin
+  // Control, kept apart from the other encoders' copies
+  (* keep *) always_ff @(posedge clk) begin
     if (reset) begin
       group_valid <= 1'b0;
       group_first <= 1'b0;
@@ -107,19 +110,26 @@ module fbc_error_tree
       total_save_carry = save_carry(total_save_sum, total_save_carry, ERROR_BITS'(group_sum[g]));
       total_save_sum = sum;
     end
-    running = group_first ? '0 : total;
   end
 
   fbc_fast_adder #(
     .WIDTH(ERROR_BITS)
-  ) total_adder (
-    .first (save_sum(total_save_sum, total_save_carry, running)),
-    .second(save_carry(total_save_sum, total_save_carry, running)),
-    .sum   (total_next)
+  ) started_adder (
+    .first (total_save_sum),
+    .second(total_save_carry),
+    .sum   (started)
+  );
+
+  fbc_fast_adder #(
+    .WIDTH(ERROR_BITS)
+  ) continued_adder (
+    .first (save_sum(total_save_sum, total_save_carry, total)),
+    .second(save_carry(total_save_sum, total_save_carry, total)),
+    .sum   (continued)
   );
 
   always_ff @(posedge total_clock) begin
-    total <= total_next;
+    total <= group_first ? started : continued;
   end
 
 endmodule

@@ -1,9 +1,9 @@
-// Range analysis of one block. Samples are compared as ordered keys (the
+// Range analysis of one block, from the ordered keys of its samples (the
 // sign-ordered value plus 32768, with -0 just below +0). The first stage
 // reduces each channel's quads to their largest exponent and their smallest
 // and largest key, the second reduces the channel and forms the target
-// exponents of modes 0 and 1, and the third forms the shift of mode 2 and the
-// header fields of the code words.
+// exponents of modes 0 and 1, and the third forms the shift of mode 2, its
+// rounding masks and the header fields of the code words.
 module fbc_range_analyzer
   import fbc_pkg::*;
 (
@@ -11,11 +11,13 @@ module fbc_range_analyzer
   input  logic                  reset,
   input  logic                  scan_en,
   input  logic                  block_valid,
-  input  logic [BLOCK_BITS-1:0] block,
+  input  logic [BLOCK_BITS-1:0] block_keys,
   output logic [4:0]            exponent [4],
   output logic [4:0]            quad_exponent [4][4],
   output logic [15:0]           base_key [4],
   output logic [3:0]            shift [4],
+  output logic [9:0]            round_mask [4],
+  output logic [9:0]            half [4],
   output logic [19:0]           header_exponents,
   output logic [31:0]           header_offsets,
   output logic [79:0]           header_bases
@@ -46,6 +48,8 @@ module fbc_range_analyzer
   logic [15:0] high_key [4];
   logic [15:0] range [4];
   logic [3:0]  channel_shift [4];
+  logic [9:0]  channel_round_mask [4];
+  logic [9:0]  channel_half [4];
   logic [15:0] base [4];
 
   always_ff @(posedge clk) begin
@@ -88,9 +92,9 @@ module fbc_range_analyzer
           automatic int y = 2 * (q / 2) + n / 2;
           automatic int x = 2 * (q % 2) + n % 2;
           automatic int i = 4 * (4 * y + x) + c;
-          automatic logic [15:0] h = block[16 * i +: 16];
-          sample_exponent[c][q][n] = h[14:10];
-          sample_key[c][q][n] = h[15] ? {1'b0, ~h[14:0]} : {1'b1, h[14:0]};
+          automatic logic [15:0] key = block_keys[16 * i +: 16];
+          sample_exponent[c][q][n] = key[14:10] ^ {5{!key[15]}};
+          sample_key[c][q][n] = key;
         end
       end
     end
@@ -130,13 +134,13 @@ module fbc_range_analyzer
     logic [15:0] unused_high;
     logic [15:0] unused_low;
 
-    fbc_range_merge low_select (
+    fbc_range_select low_select (
       .key (quad_low_register[c]),
       .low (channel_low[c]),
       .high(unused_high)
     );
 
-    fbc_range_merge high_select (
+    fbc_range_select high_select (
       .key (quad_high_register[c]),
       .low (unused_low),
       .high(channel_high[c])
@@ -160,10 +164,27 @@ module fbc_range_analyzer
     high_key <= channel_high;
   end
 
-  // Header stage: the keys of -0 and +0 differ by one, which the borrow removes
+  // Header stage: H - L is high_key + ~base_key + 1, less one when the keys
+  // straddle zero, since the key of a negative value is one below -v
+  for (genvar c = 0; c < 4; c++) begin : range_adder
+    logic carry;
+    logic [16:0] sum;
+
+    assign carry = !(high_key[c][15] && !base_key[c][15]);
+
+    fbc_fast_adder #(
+      .WIDTH(17)
+    ) adder (
+      .first ({high_key[c], carry}),
+      .second({~base_key[c], carry}),
+      .sum   (sum)
+    );
+
+    assign range[c] = sum[16:1];
+  end
+
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      range[c] = high_key[c] - base_key[c] - {15'd0, high_key[c][15] && !base_key[c][15]};
       channel_shift[c] = 4'd0;
       for (int b = 6; b < 16; b++) begin
         if (range[c][b]) begin
@@ -171,11 +192,19 @@ module fbc_range_analyzer
         end
       end
       base[c] = base_key[c][15] ? {1'b0, base_key[c][14:0]} : {1'b1, base_key[c][14:0]} + 16'd1;
+      // mask bit b is set when the range reaches 2^(b + 6)
+      channel_round_mask[c][9] = range[c][15];
+      for (int b = 8; b >= 0; b--) begin
+        channel_round_mask[c][b] = channel_round_mask[c][b + 1] || range[c][b + 6];
+      end
+      channel_half[c] = channel_round_mask[c] & ~(channel_round_mask[c] >> 1);
     end
   end
 
   always_ff @(posedge header_clock) begin
     shift <= channel_shift;
+    round_mask <= channel_round_mask;
+    half <= channel_half;
     for (int c = 0; c < 4; c++) begin
       header_exponents[5 * c +: 5] <= exponent[c];
       header_bases[20 * c +: 20] <= {channel_shift[c], base[c]};
