@@ -6,8 +6,9 @@ source flow/scan.tcl
 read_sdc $::env(FUNC_SDC)
 set block [ord::get_db_block]
 
-# Tiny cells congest the pins, as in the kit's own flow.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+# Tiny cells congest the pins, as in the kit's own flow. Repair keeps to the
+# netlist's LVT, which holds the SLVT share and keeps the flops LVT.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL}
 
 global_placement -timing_driven -density 0.60
 

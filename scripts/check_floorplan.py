@@ -1,7 +1,4 @@
-"""Holds the floorplan, the placed design and the flow's settings to the plan's floorplan and scan targets.
-
-Run as: openroad -python scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb
-"""
+"""Holds the floorplan, the placed design and the flow's settings to the plan's floorplan and scan targets."""
 
 import re
 import sys
