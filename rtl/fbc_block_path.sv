@@ -231,7 +231,9 @@ module fbc_block_path
     end
   end
 
-  fbc_encoder_exponent block_encoder (
+  fbc_encoder_exponent #(
+    .PER_QUAD(1'b0)
+  ) block_encoder (
     .clk        (clk),
     .reset      (reset),
     .scan_en    (scan_en),

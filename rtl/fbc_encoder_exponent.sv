@@ -1,11 +1,13 @@
 // Encoder of modes 0 and 1. Each lane rounds its sample's significand to six
 // bits at a target exponent: the channel's E in mode 0, the channel and quad's
-// max(Q, E - 3) in mode 1, where the block path gives E in every quad. Rows
-// enter the encoder's own input register, pass three lane stages, and leave
-// their errors to the error tree and their codes to the code holder.
+// max(Q, E - 3) in mode 1 (PER_QUAD). Rows enter the encoder's own input
+// register, pass three lane stages, and leave their errors to the error tree
+// and their codes to the code holder.
 module fbc_encoder_exponent
   import fbc_pkg::*;
-(
+#(
+  parameter bit PER_QUAD = 1'b1
+) (
   input  logic                                clk,
   input  logic                                reset,
   input  logic                                scan_en,
@@ -62,23 +64,33 @@ module fbc_encoder_exponent
     );
   end
 
-  // Sample i = LANES * step + j of lane j is in channel i[1:0] and quad
-  // {i[5], i[3]}. Each pixel's quad is registered with its samples, so the
-  // step doesn't fan out to every target select.
-  always_comb begin
-    for (int p = 0; p < LANES / 4; p++) begin
-      automatic logic [5:0] index = 6'(LANES * row_step + 4 * p);
-      row_quad[p] = {index[5], index[3]};
-    end
-  end
-
   always_ff @(posedge stage_clock[0]) begin
     samples <= row;
   end
 
-  // one copy for each pixel, though equal for several
-  (* keep *) always_ff @(posedge stage_clock[0]) begin
-    quad <= row_quad;
+  // Sample i = LANES * step + j of lane j is in channel i[1:0] and quad
+  // {i[5], i[3]}. Each pixel's quad is registered with its samples, one copy
+  // a pixel though several are equal, so the step doesn't fan out to every
+  // target select.
+  if (PER_QUAD) begin : quads
+    always_comb begin
+      for (int p = 0; p < LANES / 4; p++) begin
+        automatic logic [5:0] index = 6'(LANES * row_step + 4 * p);
+        row_quad[p] = {index[5], index[3]};
+      end
+    end
+
+    (* keep *) always_ff @(posedge stage_clock[0]) begin
+      quad <= row_quad;
+    end
+  end
+  else begin : channels
+    always_comb begin
+      for (int p = 0; p < LANES / 4; p++) begin
+        row_quad[p] = 2'd0;
+        quad[p] = 2'd0;
+      end
+    end
   end
 
   for (genvar j = 0; j < LANES; j++) begin : lane
