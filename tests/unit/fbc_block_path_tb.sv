@@ -1,5 +1,7 @@
 // Unit testbench of fbc_block_path against the reference model's vectors.
-module block_path_tb;
+`timescale 1ns / 1ps
+
+module fbc_block_path_tb;
   import fbc_pkg::*;
 
   localparam int MAX_BEATS = 2048;
