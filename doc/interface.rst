@@ -178,25 +178,26 @@ hold the value of the last beat sent (all zero after a core reset).
 Throughput and latency
 ----------------------
 
-With ``pix_valid`` and ``out_ready`` held high, the block takes one pixel
-beat in every cycle and sends one code-word beat in every cycle, across tile
-boundaries, so a block takes 4.0 cycles. In general a block takes
-``64 / LANES`` cycles, where ``LANES`` (8 or 16) is the number of samples each
-mode codes in one cycle.
+Each mode codes ``LANES`` samples in one cycle, so a block takes ``C = 64 /
+LANES`` cycles. ``LANES`` is 8 in this block (it may be 8 or 16), so ``C`` is
+8: with ``pix_valid`` and ``out_ready`` held high, the block codes one block
+every 8.0 cycles, takes a tile's 256 pixel beats in 512 cycles and sends one
+code-word beat in every other cycle on average.
 
-The tile buffer has room for two tiles. A tile's blocks are read from it one
-at a time. The first block of a tile is read at edge ``T + 2``, where ``T``
-is the edge at which the tile's last pixel beat was transferred, provided the
-output queue has room for the word. The latency from a block's read to its
-first beat is 16 cycles while ``out_ready`` is high: ``out_valid`` is first
-seen high at edge ``T + 2 + 16`` for the first word of the tile. Later blocks
-follow every ``64 / LANES`` cycles unless the output queue is full. With the
-receiver stalling, a word waits in the queue and the latency grows by the
-stall.
+The tile buffer has room for two tiles, and a tile's blocks are read from it
+one at a time, every ``C`` cycles. Let ``T`` be the edge at which a tile's
+last pixel beat is transferred. Its first block is read at edge ``T + 2``,
+or ``C`` cycles after the previous tile's last block read if that is later.
+A read waits while the output queue has no free slot for its word.
+
+The latency from a block's read to its first beat is ``12 + C`` cycles (20)
+while ``out_ready`` is high: for a block read at edge ``R``, ``out_valid`` is
+first seen high at edge ``R + 12 + C``. With the receiver stalling, a word
+waits in the queue and the latency grows by the stall.
 
 ``pix_ready`` is high whenever the tile buffer has room for the next beat and
-the core is out of reset, and low otherwise. At most one complete tile can
-wait behind the tile being read.
+the core is out of reset, and low otherwise. A set of the buffer takes new
+beats from the cycle after its tile's last block read.
 
 Register map
 ------------

@@ -33,9 +33,11 @@ module fbc
   localparam int LATENCY = 1 + BLOCK_PATH_LATENCY + 2;
 
   // A word slot is held from the read until its fourth beat leaves the
-  // queue, plus the credit register, and a block is read every four cycles.
+  // queue, plus the credit register, and a block is read every
+  // CYCLES_PER_BLOCK cycles.
   localparam int CREDIT_REGISTERS = 1;
-  localparam int QUEUE_WORDS = (LATENCY + 4 + CREDIT_REGISTERS + 3) / 4;
+  localparam int SLOT_CYCLES = LATENCY + 4 + CREDIT_REGISTERS;
+  localparam int QUEUE_WORDS = (SLOT_CYCLES + CYCLES_PER_BLOCK - 1) / CYCLES_PER_BLOCK;
 
   logic                       core_reset_n;
   logic                       core_reset;

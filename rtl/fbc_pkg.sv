@@ -1,7 +1,8 @@
 package fbc_pkg;
 
-  // Samples each mode codes per cycle: 16 gives one block every four cycles.
-  localparam int LANES = 16;
+  // Samples each mode codes per cycle. Trial synthesis gave 58,900 cells at
+  // 16 lanes and 45,700 at 8, so 8 lanes come nearest to the planned size.
+  localparam int LANES = 8;
 
   localparam int SAMPLE_BITS = 16;
   localparam int BLOCK_SAMPLES = 64;
