@@ -13,6 +13,7 @@ OPENROAD_PYTHON := openroad -python -no_splash -exit
 PYTHON_EXE ?= python3
 
 include flow/synth.mk
+include flow/ci.mk
 
 NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
 export DESIGN BUILD NETLIST FUNC_SDC
