@@ -18,6 +18,14 @@ scan_stitch 16 $::env(BUILD)/place/scan_chains.txt
 estimate_parasitics -placement
 repair_design
 
+# Timing repair on LVT first. SLVT is then allowed for what LVT leaves, but
+# never in a flop, latch or clock gate, which keeps the SLVT share small.
+repair_timing -setup -setup_margin 10
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF*_SL DFF*_SL DLL*_SL DHL*_SL ICG*_SL}
+repair_timing -setup -setup_margin 10
+set_dont_use *_ASAP7_75t_SL
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -49,6 +57,7 @@ check_power_grid -net VSS
 
 # Reports
 report_design_area
+report_cell_usage
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
