@@ -7,6 +7,11 @@ a concrete case worked through the plan. The last two rows came from a second
 reading of the reset cases. Every row's fix is in the design, and none eases a
 requirement. A ``+test=`` entry names a run of the top-level testbench.
 
+The plan was written for 16 lanes, and ``LANES`` is now 8, so a block takes
+8 cycles and a block's read comes 20 cycles before its first beat. The rows
+were worked through again at 8 lanes. Where a figure depends on ``LANES`` the
+row gives it at 8 lanes, with the 16-lane case in which it was found.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 32 22
@@ -17,8 +22,10 @@ requirement. A ``+test=`` entry names a run of the top-level testbench.
      - Fix
      - Covered by
    * - R1
-     - Counters on ``cfg_clk`` lose counts. At full load a block ends every
-       3.75 ns, and a crossing carries at most one event per 5 ns cycle.
+     - Counters on ``cfg_clk`` lose counts. At 16 lanes a block ends every
+       3.75 ns, and a crossing carries at most one event per 5 ns cycle. At
+       8 lanes a block ends every 7.5 ns, which leaves such a crossing half
+       a ``cfg_clk`` cycle of margin, and the block path still accepts 16.
      - serious
      - Count on ``clk`` behind a clock gate, and read through a snapshot
        under a request/acknowledge handshake.
@@ -32,12 +39,14 @@ requirement. A ``+test=`` entry names a run of the top-level testbench.
        selects the words of the block whose mode it holds.
      - ``+test=alternating``
    * - R3
-     - Five word slots at L = 16 and one credit register hold 21 cycles for
-       five blocks, 4.2 cycles a block.
+     - A slot is held from the read until the word's last beat has left,
+       L + 4 + r cycles. At 8 lanes (L = 20, one credit register) three
+       slots hold 25 cycles for three blocks, 8.33 cycles a block. At 16
+       lanes five slots at L = 16 give 21 cycles for five, 4.2 a block.
      - serious
-     - Queue depth ceil((L + 4 + r) / 4), six words, computed from the
-       pipeline.
-     - ``+test=workload`` (exactly 4.0 cycles a block)
+     - Queue depth ceil((L + 4 + r) / C) with C = 64 / ``LANES``, computed
+       from the pipeline: four words at 8 lanes, six at 16.
+     - ``+test=workload`` (exactly 8.0 cycles a block)
    * - R4
      - With ``out_ready`` 1, 0, 1, 1 and a sender that advances on last
        cycle's ready, beat 1 is skipped and beat 2 repeated.
@@ -69,7 +78,9 @@ requirement. A ``+test=`` entry names a run of the top-level testbench.
      - ``+test=registers``, ``+test=resets``
    * - R8
      - An unrepeated north leg of 272 um on M5 takes about 200 ps of wire
-       delay, and the tree comes to about 417 ps at SS.
+       delay, and the tree comes to about 417 ps at SS. The 8-lane outline
+       shortens the leg to about 256 um, which saves only about 18 ps
+       (estimate).
      - serious
      - North leg on M7 with one repeater, strong SLVT trunk buffers from a
        clock-buffer list, LVT flops, one buffer level below each gate.
@@ -79,6 +90,7 @@ requirement. A ``+test=`` entry names a run of the top-level testbench.
        whole number of cycles.
      - minor
      - Only 8 and 16 lanes, held by an elaboration check in the block path.
+       The design uses 8.
      - the elaboration check, which stops the build at 12 lanes
    * - R10
      - With no sideband, a producer that resumes mid-tile after a core reset
@@ -88,13 +100,17 @@ requirement. A ``+test=`` entry names a run of the top-level testbench.
        restart at a boundary (interface specification, section Resets).
      - ``+test=resets``
    * - R11
-     - With the first read three cycles after the last write and a registered
-       ``pix_ready``, the set's refill is seen a cycle late, 257 cycles a
-       tile.
+     - At 16 lanes, with the first read three cycles after the last write
+       and a registered ``pix_ready``, the set's refill is seen a cycle late,
+       257 cycles a tile. At 8 lanes the reads take 512 cycles a tile and a
+       complete tile waits 265 cycles for its first read, so the slip costs
+       no throughput, but a tile that finds the buffer empty is still read
+       later than the T + 2 of the interface specification.
      - minor
-     - First read in the cycle after the last write, and the refill check
-       counts a read issued in the same cycle.
-     - ``+test=workload`` (4.0 cycles a block)
+     - First read in the cycle after the last write (T + 2), or C cycles
+       after the previous tile's last read if that is later, and the refill
+       check counts a read issued in the same cycle.
+     - ``+test=workload`` (exactly 8.0 cycles a block, and the latency)
    * - R12
      - A 256-bit SRAM word is an eighth of a row, not a row.
      - minor
@@ -103,15 +119,15 @@ requirement. A ``+test=`` entry names a run of the top-level testbench.
    * - R13
      - The first outline, from unscanned flops, starts at 60% instead of 54%.
      - minor
-     - Outline about 144 x 288 um from the estimate with scan flops, fixed by
-       the first scanned netlist.
-     - project utilization script at the first placement
+     - The floorplan step sizes the outline from the scanned netlist's cell
+       area: 136.08 x 272.16 um (54.1%) at 8 lanes, 144.72 x 289.44 um at 16.
+     - project floorplan check of utilization
    * - R14
      - Over the west column M1 to M4 are blocked and M5 and M7 run north and
        south, so pixel pins on other layers cannot reach the logic.
      - minor
-     - Pixel pins on M6, M6 straps kept off their span, input register about
-       45 um from the pins.
+     - Pixel pins on M6, on the tracks between the M6 straps, input register
+       about 45 um from the pins.
      - floorplan check of pin sides and layers, sign-off timing of
        ``pix_*``
    * - R15

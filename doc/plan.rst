@@ -14,10 +14,10 @@ Design
 
 Pixels arrive four a beat in raster order. Each beat is written into the tile
 buffer, and once a tile is complete its 64 blocks are read one block a read.
-Every block goes through the range analyzer and then, a row of 16 samples a
-cycle, through four candidate encoders side by side. Each encoder reconstructs
-what it coded and accumulates the error. The mode decision picks the allowed
-mode with the least error, the packer selects that mode's word, and the output
+Every block goes through the range analyzer and then, eight samples a cycle,
+through four candidate encoders side by side. Each encoder reconstructs what
+it coded and accumulates the error. The mode decision picks the allowed mode
+with the least error, the packer selects that mode's word, and the output
 queue sends it as four 128-bit beats.
 
 .. list-table::
@@ -43,9 +43,9 @@ queue sends it as four 128-bit beats.
        three stages
      - ``fbc_range_analyzer``, ``fbc_range_select``
    * - Encoders
-     - 16 lanes each that code, reconstruct and take the error, for mode 0
-       and 1 (one design, two targets), mode 2 and mode 3, each with its code
-       holder
+     - ``LANES`` (8) lanes each that code, reconstruct and take the error,
+       for mode 0 and 1 (one design, two targets), mode 2 and mode 3, each
+       with its code holder
      - ``fbc_encoder_exponent``, ``fbc_encoder_base``,
        ``fbc_encoder_fallback``, their lanes, ``fbc_code_holder``
    * - Error and decision
@@ -55,7 +55,7 @@ queue sends it as four 128-bit beats.
      - ``fbc_error_tree``, ``fbc_mode_decision``, ``fbc_counters``
    * - Packer and output
      - the 512-bit select in eight slices of 64 bits, each steered by its own
-       copy of the mode, the queue of word slots, the current-beat and
+       copy of the mode, the queue of four word slots, the current-beat and
        next-beat registers at the east pins
      - ``fbc_packer``, ``fbc_output_queue``, ``fbc_beat_buffer``
    * - Register port
@@ -71,12 +71,56 @@ queue sends it as four 128-bit beats.
 The top is ``fbc``, and every clock gate is an instance of
 ``fbc_clock_gate``.
 
+Lanes and size
+--------------
+
+``LANES`` is the number of samples each encoder codes in a cycle, so a block
+takes C = 64 / ``LANES`` cycles. Of the counts from 8 to 16, only 8 and 16
+split a block into whole steps, so the block path stops elaboration on any
+other value. We planned 16 lanes, which match the four beats a block at both
+ends of the stream, but the design at 16 lanes came out well above the 50,000
+cells of the target. The flow's synthesis script gave these counts, with the
+SRAMs and the reset synchronizers' flops included. The first two rows are
+trial runs of commit 15db69a with each value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Netlist
+     - cells
+     - flops
+     - clock gates
+   * - commit 15db69a, 16 lanes
+     - 58,891
+     - 16,415
+     - 102
+   * - commit 15db69a, 8 lanes
+     - 45,746
+     - 13,416
+     - 121
+   * - commit 31429ec, 8 lanes
+     - 43,494
+     - 11,897
+     - 109
+
+``LANES`` is therefore 8, and the block runs at half the rate of both
+streams. The trial at 8 lanes still sized the output queue by dividing by
+four, which gave seven word slots where four suffice (see `Output queue
+depth`_), and that accounts for most of the drop between the last two rows.
+Placement adds repair, clock-tree and hold buffers. The run record First
+synthesis, made on the earlier RTL of commit 2ddc672, counts about 1,900
+repair buffers at 8 lanes and allows about 600 clock buffers, so the placed
+design should come to about 46,000 cells before hold repair (estimate).
+
 Pipeline and latency
 --------------------
 
 Cycles count from the edge at which a block is read from the SRAMs (cycle 0),
-and cycle k is the one that follows edge k. The block path takes 13 cycles
-from the block register to the chosen word.
+and cycle k is the one that follows edge k. The encoders take a block in
+eight steps of eight samples, and step s is half of pixel row s div 2 of the
+block. The block path takes 9 + C = 17 cycles from the block register to the
+chosen word.
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +129,8 @@ from the block register to the chosen word.
    * - Cycle
      - Step
    * - -2
-     - the tile control issues the read once the block's turn has come and
-       an output queue slot is free, and reserves the slot
+     - the tile control issues the read once C cycles have passed since the
+       previous read and an output queue slot is free, and reserves the slot
    * - -1
      - read enable, set and address registered toward the SRAMs
    * - 0
@@ -98,31 +142,35 @@ from the block register to the chosen word.
    * - 3 to 5
      - range analysis in three stages (quads, then channels and the target
        exponents, then the shift of mode 2 and the code-word headers)
-   * - 3 to 6
-     - row register, one row of 16 samples a cycle, shared by the encoders
-   * - 4 to 7
+   * - 3 to 10
+     - row register, step s in cycle 3 + s, shared by the encoders
+   * - 4 to 11
      - each encoder's own input register
-   * - 5 to 10
-     - three lane stages (code, reconstruct, absolute error)
-   * - 8 to 12
-     - group sums of four lanes, then the block totals, complete in cycle 12
-   * - 13
+   * - 5 to 14
+     - three lane stages (code, reconstruct, absolute error), step s in
+       cycles 5 + s to 7 + s
+   * - 8 to 16
+     - group sums of four lanes, then the block totals, complete in cycle 16
+   * - 17
      - registered mode, compared in one cycle
-   * - 14
+   * - 18
      - packer register with the chosen word, and the block counted in its
        mode
-   * - 15
+   * - 19
      - the word in the output queue
-   * - 16
+   * - 20
      - first beat in the output beat register, ``out_valid`` high
 
-The latency from read to first beat is therefore L = 16 cycles, against the
-limit of 24. The spare cycles are kept for long paths found at placement, but
-each one spent deepens the output queue below. A row's codes are ready in
-cycles 7 to 10, well before the mode, while the next block's rows follow, so
-each code holder carries a row's codes two cycles beside the error
-accumulation before writing them into that row's segment. All four segments
-then hold the same block in cycle 13, when the packer selects. Every pipeline
+The latency from read to first beat is therefore L = 12 + C = 20 cycles,
+against the limit of 24. It grows with C because the last step of a block
+enters the encoders C - 1 cycles after the first, and the decision waits for
+its error. At 16 lanes it would be 16. The four spare cycles are kept for long
+paths found at placement. A step's codes are ready in cycles 7 to 14, well
+before the mode, while the next block's steps follow from cycle 15, so each
+code holder carries a step's codes two cycles beside the error accumulation
+before writing them into that step's segment (cycles 10 to 17). All eight
+segments then hold the same block in cycle 17, when the packer selects, and
+the next block's first step reaches its segment in cycle 18. Every pipeline
 register sits behind a clock gate whose enable is the stage's valid, so a
 stage that holds no block draws no clock power.
 
@@ -132,17 +180,20 @@ Output queue depth
 The reader issues a block only when a word slot in the output queue is free,
 so nothing after the SRAM read ever stalls. A slot is taken when the read is
 issued and returns when the word's last beat has left the queue. Counted from
-one SRAM read to the earliest read that can reuse its slot, that is L + 4 + r
-cycles, where r = 1 is the register in the credit return. At one read every
-4 cycles the queue must hold ceil((L + 4 + r) / 4) words.
+one SRAM read to the earliest read that can reuse its slot, that is
+L + 4 + r cycles, where r = 1 is the register in the credit return. At one
+read every C cycles the queue must hold ceil((L + 4 + r) / C) words.
 
-With L = 16 and r = 1 a slot is held for 16 + 4 + 1 = 21 cycles. Reads at
-cycles 0, 4, 8, 12, 16 and 20 are all in flight before the first slot comes
-back at cycle 21, so the read at cycle 24 finds it free with six slots
-(ceil(21/4) = 6, or 3,072 bits of storage). With five slots the read at cycle
-20 would wait until 21, and every five blocks would take 21 cycles (4.2 a
-block). The depth is a parameter computed from L and r, so a change of the
-pipeline changes it with them.
+With L = 20, r = 1 and C = 8 a slot is held for 20 + 4 + 1 = 25 cycles.
+Reads at cycles 0, 8, 16 and 24 are all in flight before the first slot comes
+back at cycle 25, so the read at cycle 32 finds it free with four slots
+(ceil(25/8) = 4, or 2,048 bits of storage). With three slots the read at
+cycle 24 would wait until 25, and every three blocks would take 25 cycles
+(8.33 a block). The depth is a parameter of the top computed from L, r and C,
+so a change of the pipeline or of ``LANES`` changes it with them. At 8 lanes
+a cycle spent on the pipeline no longer costs a slot, since L + 5 stays
+within 32 cycles up to the latency limit. At 16 lanes the same formula gives
+six slots.
 
 Tile buffer and throughput
 --------------------------
@@ -153,23 +204,32 @@ of a row). A pixel beat writes one SRAM. A block read presents the same
 address to all four SRAMs of a set and gets the block's four rows in one
 cycle.
 
-A block takes 4.0 cycles at 16 lanes because all three ends of the block
-carry a block in four cycles: four pixel beats in, 64 samples at 16 a cycle
-through each encoder, four code-word beats out. The buffer keeps that rate
-across tile boundaries with two rules.
+At 8 lanes the encoders set the pace, one block every 8.0 cycles. The input
+and the output could each carry a block in four cycles, so both run at half
+rate: a tile's 256 beats come in over 512 cycles, and a word's four beats
+leave in four cycles out of every eight. The buffer follows two rules.
 
-- The reader issues a tile's first read in the cycle after its last write.
+- The reader issues a tile's first read in the cycle after its last write,
+  or C cycles after the previous tile's last read if that is later.
 - The writer may write into a set from the cycle after the last block read
   of the tile stored in it, and its check counts a read issued in that same
   cycle.
 
-Take a tile whose last beat is accepted at edge T. Its last write is at
-T + 1, its first read at T + 2, and its last read at T + 2 + 63 x 4 = T + 254.
-The next tile goes to the other set, and the tile after that returns to this
-set with its first write at T + 258. The set is free from T + 255, so a
-sustained stream runs at one beat a cycle with three cycles to spare, and a
-read and a write never meet in one set. The workload run measures exactly
-4.0 cycles a block.
+In steady state the reads run back to back, 64 x 8 = 512 cycles a tile. Take
+tile n with its first read at edge F. Tile n + 1 goes into the set that tile
+n - 1 left with its last read at edge F - 8, and a producer with every beat
+ready fills it from edge F - 8 to F + 247. Tile n + 1 is read from F + 512,
+265 cycles after its last beat, because the reads of tile n take until
+F + 504. Meanwhile both sets are full and ``pix_ready`` is low, so the
+input arrives in bursts of one tile at one beat a cycle, each followed by 256
+cycles without a beat. A read and a write never meet in one set. The workload
+run must measure exactly 8.0 cycles a block.
+
+The first rule matters when the buffer is empty (the first tile, or a
+producer slower than the block path), where a tile's first read comes at
+T + 2 for a last beat at edge T. At 16 lanes it also keeps the rate, since
+there the refill of a set and the reads of the other take the same 256
+cycles.
 
 Clocks and resets
 -----------------
@@ -263,8 +323,8 @@ Modes
 
 Scan flops replace every flop except those of the reset synchronizers. They
 are stitched by location after placement into 16 chains, balanced within a
-few flops (about 1,100 flops a chain at the estimated 17,500). The clock gates take
-``scan_en`` on their test enable, so every gated flop shifts. A chain that
+few flops (11,889 scan flops at 8 lanes, about 743 a chain). The clock gates
+take ``scan_en`` on their test enable, so every gated flop shifts. A chain that
 passes from one clock domain to the other does so through a lockup latch
 (``DLLx1``), and no chain ends on the first stage of a synchronizer.
 
@@ -276,8 +336,18 @@ on the west, words leave on the east, and the register port and scan sit on
 the south, with the clock pin at the southwest corner where the display clock
 spine ends.
 
-The outline is sized so that cells and SRAMs fill 54% of the core at the
-start.
+The floorplan step computes the outline from the scanned netlist, so that
+standard cells and SRAMs fill 54% of the core at the start. It adds the area
+of every standard cell (A_cells, with the scan flops) and of the eight SRAMs
+(A_SRAM), and takes a 2:1 core whose width is a multiple of 1.08 um::
+
+  width  = 1.08 x round(sqrt((A_cells + A_SRAM) / 0.54 / 2) / 1.08)
+  height = 2 x width
+
+The height is then a multiple of 2.16 um, so that the rows (0.27 um) and the
+M4 tracks (0.048 um) meet at the north edge, where the SRAMs sit flush. A
+margin of 2.16 um surrounds the core. The step ran on the scanned netlist of
+commit 31429ec (8 lanes) with these figures.
 
 .. list-table::
    :header-rows: 1
@@ -285,20 +355,19 @@ start.
 
    * - Item
      - Area
-   * - standard cells with scan flops, 16 lanes (estimate: about 17,500
-       flops and 54,000 cells before clock and hold buffers)
-     - 9,800 um2
+   * - standard cells, 11,889 of their flops replaced by scan flops
+     - 7,605.7 um2
    * - SRAMs, 8 x 33.25 x 46.8 um
      - 12,448.8 um2
    * - sum
-     - 22,248.8 um2
-   * - core at 54%, 22,248.8 / 0.54
-     - 41,201 um2
-   * - 2:1 outline, width sqrt(41,201 / 2) = 143.5 um
-     - 144 x 288 um (41,472 um2, 53.6%)
+     - 20,054.5 um2
+   * - core at 54%, 20,054.5 / 0.54
+     - 37,138 um2
+   * - width sqrt(37,138 / 2) = 136.3 um, rounded to 126 x 1.08 um
+     - 136.08 x 272.16 um (37,036 um2, 54.1%)
 
-The first scanned netlist fixes the outline. An outline from unscanned flops
-(136 x 272 um) would already start at 60%.
+The die is 140.40 x 276.48 um. On a 16-lane netlist the same step gave
+144.72 x 289.44 um from 10,211.3 um2 of cells.
 
 The SRAMs stand in two columns of four, flush with the north and with the
 west and east edges. The west column (A0, B0, A1, B1 from the north) is
@@ -307,10 +376,12 @@ channel, and the east column (A2, B2, A3, B3) keeps its own orientation with
 its pins facing west. Rows 0 and 1 of both sets are in the west column and
 rows 2 and 3 in the east, so every read draws 512 bits from each side and the
 set multiplexer and block register sit in the channel between the pins. Each
-column is 4 x 46.8 = 187.2 um tall and 33.25 um wide. That leaves a central
-channel 144 - 2 x 33.25 = 77.5 um wide for the input register, write data,
-block register, analyzer and encoders, and a full-width band of 100.8 um in
-the south for the error trees, decision, packer and output queue.
+column is 4 x 46.8 = 187.2 um tall and 33.25 um wide. At 8 lanes that
+leaves a central channel 136.08 - 2 x 33.25 = 69.58 um wide for the input
+register, write data, block register, analyzer and encoders, and a full-width
+band of 272.16 - 187.2 = 84.96 um in the south for the error trees, decision,
+packer and output queue. A keep-out of 2.16 um on the channel side of each
+column and of 1.08 um below it leaves the router room at the SRAM pins.
 
 .. list-table::
    :header-rows: 1
@@ -339,15 +410,21 @@ The pixel pins are on M6 because over the west column M1 to M4 are blocked
 by the SRAMs and M5 and M7 run north and south. M6 is the only layer that can
 carry 258 signals east across the column. The pins take the M6 tracks
 between the power straps, spread along the column, and the input register
-sits about 45 um from them, just past the column. Signals route on M1 to M7, and M8 and M9 carry only power.
+sits about 45 um from them, just past the column. Signals route on M1 to
+M7, where M7 also carries the narrow straps of the power grid, and M8 and M9
+carry only power.
 
 Power grid and IR budget
 ------------------------
 
 The grid has the platform's rails on M1 and M2 along the rows, straps on M5
 and M6 at a 5.4 um pitch that also cross the SRAMs to reach their M4 supply
-stripes, and a mesh on M8 and M9 whose M9 straps are the block's supply
-pins. The IR check runs at the power analysis corner, which is the typical
+stripes, and a mesh on M8 and M9 (1.6 um wide at a 21.6 um pitch) whose M9
+straps are the block's supply pins. Narrow M7 straps (0.544 um wide) on the
+mesh's 21.6 um pitch join the mesh to the M6 straps, because pdngen can't
+stack vias from M6 up to M8 without them. With two nets they take about 5%
+of M7 (2 x 0.544 / 21.6), and signals and the clock trunk route between
+them. The IR check runs at the power analysis corner, which is the typical
 one (TT, 0.7 V), and feeds each net at its M9 pins. The limit of 3% a rail is
 therefore 0.03 x 0.7 V = 21 mV on ``VDD`` and 21 mV on ``VSS`` (at the SS
 supply of 0.63 V it would be 18.9 mV).
@@ -363,7 +440,7 @@ The logic's current comes from the routed netlist's power at TT. We share the
    * - Part of the grid
      - Share
      - Basis
-   * - M8 and M9 mesh, via stacks from M8 to M6
+   * - M8 and M9 mesh, M7 straps, vias from M8 down to M6
      - 6 mV
      - fed along the M9 pins
    * - M5 and M6 straps, over the SRAMs too
@@ -376,7 +453,7 @@ The logic's current comes from the routed netlist's power at TT. We share the
 The rails are no concern. A rail of either net serves 0.54 um of row height,
 M1 and M2 in parallel have about 28 ohm/um, and a segment between two M5
 straps drops j r p^2 / 8. Even with 150 mW of logic power spread over the
-29,000 um2 outside the SRAMs, that is under 0.5 mV.
+24,600 um2 of the 8-lane core outside the SRAMs, that is about 0.5 mV.
 
 The SRAM columns draw the most current for their area. An SRAM's 7.1 mA over
 its 46.8 um of height comes to about 25 uA/um in each of the six M5 straps a
@@ -391,15 +468,16 @@ share.
 Clock tree
 ----------
 
-The clock enters at the southwest corner, about 400 um (Manhattan) from the
+The clock enters at the southwest corner, about 375 um (Manhattan) from the
 clock pin of the farthest SRAM, whose pin sits at the north end of its west
-edge. A trunk runs east on M6 along the south edge to the channel, 72 um, and
-then north up the middle of the channel on M7 for about 272 um to a branch
-point at the height of the northern SRAMs. Trunk buffers are strong ones
-(``BUFx12f``) from an explicit clock-buffer list, where SLVT is allowed. The
-flops stay LVT. The clock gates sit beside their registers at the ends of the
-branches, and the SRAM clock pins hang on the branches of the registers they
-serve (the write data and block registers) instead of a separate macro tree.
+edge. A trunk runs east on M6 along the south edge to the channel, 68 um, and
+then north up the middle of the channel on M7 for about 256 um to a branch
+point at the height of the northern SRAMs. On the 16-lane outline these were
+400, 72 and 272 um. Trunk buffers are strong ones (``BUFx12f``) from an
+explicit clock-buffer list, where SLVT is allowed. The flops stay LVT. The
+clock gates sit beside their registers at the ends of the branches, and the
+SRAM clock pins hang on the branches of the registers they serve (the write
+data and block registers) instead of a separate macro tree.
 
 The north leg decides the insertion delay. Left without repeaters, its wire
 delay is R (C/2 + C_L), with C_L about 15 fF for the branch buffers and wire
@@ -409,7 +487,7 @@ at its end. Resistance and capacitance per um are the platform's.
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - North leg, 272 um
+   * - North leg, 256 um
      - ohm/um
      - fF/um
      - R, C
@@ -417,19 +495,22 @@ at its end. Resistance and capacitance per um are the platform's.
    * - on M5
      - 19.3
      - 0.172
-     - 5.25 kohm, 46.7 fF
-     - 201 ps
+     - 4.94 kohm, 44.0 fF
+     - 183 ps
    * - on M7
      - 12.5
      - 0.147
-     - 3.41 kohm, 40.0 fF
-     - 119 ps
+     - 3.20 kohm, 37.6 fF
+     - 108 ps
 
 Such a leg would also reach the branch point with a slew of roughly twice its
 delay, far too slow for a clock, so the leg is repeated. The best spacing is
 one repeater in the middle on M7 and two on M5. With SLVT trunk and branch
 buffers and LVT gates and leaf buffers, the insertion delay at SS adds up as
-follows (cell delays from the Liberty tables).
+follows (cell delays from the Liberty tables). We worked this sum on the
+legs of the 16-lane outline (72 and 272 um) and keep it as an upper bound
+for the shorter legs at 8 lanes. It is an estimate until the clock tree is
+built.
 
 .. list-table::
    :header-rows: 1
@@ -460,16 +541,17 @@ follows (cell delays from the Liberty tables).
      - 318 ps
      - 287 ps
 
-On M7 the tree leaves 63 ps of the 350 ps limit for detours, congestion and
-the tree builder's own choices, twice what M5 would leave. Without repeaters
-an M5 leg comes to about 417 ps. The budget allows one buffer level below
-each clock gate, which is why the RTL splits wide registers into groups of
-about 128 flops, each behind its own gate, rather than hanging a deeper tree
-below one gate. The registers in the south band tap the trunk near its foot
-and would be clocked about 120 ps before the northern ones, so their branches
-are padded to bring the skew within 80 ps. Insertion and skew are measured at
-SS on the clock-tree database by the project's script, and again by sign-off
-on the final layout.
+On M7 the tree leaves at least 63 ps of the 350 ps limit for detours,
+congestion and the tree builder's own choices, twice what M5 would leave.
+Without repeaters an M5 leg of 272 um comes to about 417 ps, and the 16 um
+less at 8 lanes takes only about 18 ps of wire delay off that. The budget
+allows one buffer level below each clock gate, which is why the RTL splits
+wide registers into groups of about 128 flops, each behind its own gate,
+rather than hanging a deeper tree below one gate. The registers in the south
+band tap the trunk near its foot and would be clocked about 120 ps before the
+northern ones, so their branches are padded to bring the skew within 80 ps.
+Insertion and skew are measured at SS on the clock-tree database by the
+project's script, and again by sign-off on the final layout.
 
 Hierarchy
 ---------
@@ -499,7 +581,7 @@ The results are kept in the README and in the run records, not here.
        port, from the mean clock arrival
      - sign-off timing
    * - throughput
-     - 64 / ``LANES`` cycles a block, 4.0 at 16 lanes
+     - 64 / ``LANES`` cycles a block, 8.0 at 8 lanes
      - sign-off goals, workload run
    * - latency, SRAM read to first beat
      - 24 cycles
