@@ -10,6 +10,12 @@ module fbc_tb;
   localparam int PATTERN = 1;
   localparam int LOW = 3;
 
+  // Throughput and latency of the specification
+  localparam int BLOCK_CYCLES = 64 / fbc_pkg::LANES;
+  localparam int LATENCY = 12 + BLOCK_CYCLES;
+  // The specification sets no edge for pix_ready's first rise after a core reset; the bench allows four from the pin.
+  localparam int READY_SETTLE = 4;
+
   // Ports
   logic         clk = 1'b0;
   logic         rst_n = 1'b1;
@@ -182,6 +188,8 @@ module fbc_tb;
     longint first_offer;
     logic [7:0] alive;
     bit resolved;
+    longint read_low;
+    int serial;
   } tile_record_t;
 
   tile_record_t tiles[$];
@@ -191,6 +199,15 @@ module fbc_tb;
   int epoch = 0;
   longint epoch_start[$];
   longint epoch_end[$];
+
+  // Block reads follow the rule of the specification while no queue slot is short. The bench knows the
+  // reads exactly from a reset or a drained stream until the receiver first stalls; each stall starts a
+  // new serial, and a tile is predicted only while the serial it was given at its last beat still holds.
+  bit schedule_known = 1'b1;
+  int stall_serial = 0;
+  longint chain_last_read = -NEVER;
+  longint bound_last_read = -NEVER;
+  longint reads_predicted = 0;
 
   function automatic int case_block(int gid);
     return tiles[gid / 64].case_tile * 64 + gid % 64;
@@ -241,7 +258,6 @@ module fbc_tb;
   int producer_beat = 0;
   bit producer_abort = 1'b0;
   longint last_input_edge = -100;
-  longint first_input_edge = -1;
   longint beats_accepted = 0;
   longint input_stalls = 0;
   int tiles_started = 0;
@@ -256,9 +272,7 @@ module fbc_tb;
   int beat_index = 0;
   logic [127:0] last_sent_data = '0;
   logic last_sent_last = 1'b0;
-  longint output_gaps = 0;
   longint first_output_edge = -1;
-  longint last_output_edge = -1;
   bit measure_latency = 1'b0;
   int latency_max = -1;
   int latency_min = 1000;
@@ -281,11 +295,15 @@ module fbc_tb;
     if (edges_since_release <= 2 && (pix_ready || out_valid))
       fail($sformatf("port ready or valid %0d edges after rst_n rose, before the release takes effect", edges_since_release));
     if (pix_valid && !pix_ready) input_stalls++;
+    if (out_valid && !out_ready) begin
+      stall_serial++;
+      schedule_known = 1'b0;
+    end
+    check_pix_ready();
     if (!out_valid) begin
       if (out_data !== last_sent_data || out_last !== last_sent_last)
         fail($sformatf("out_data/out_last changed while out_valid is low: %h/%b, last beat sent %h/%b",
                        out_data, out_last, last_sent_data, last_sent_last));
-      if (first_output_edge >= 0 && expected.size() > 0) output_gaps++;
       return;
     end
     if (expected.size() == 0) begin
@@ -299,6 +317,28 @@ module fbc_tb;
     check_beat();
   endtask
 
+  // A set takes a new tile's first beat at the edge of its last block read or later (the beat is
+  // written in the cycle after). Mid-tile the beat goes to the set already being filled.
+  task automatic check_pix_ready();
+    int held_low = 0;
+    int held_high = 0;
+    if (edges_since_release <= READY_SETTLE) return;
+    for (int t = tiles.size() - 1; t >= 0 && t >= tiles.size() - 3; t--) begin
+      longint last_read = tiles[t].read_low + 63 * BLOCK_CYCLES;
+      longint last_read_high = NEVER;
+      if (tiles[t].epoch != epoch) break;
+      if (predicted(t)) last_read_high = last_read;
+      else if (block_offer[t * 64 + 63] != NEVER) last_read_high = block_offer[t * 64 + 63] - 1 - LATENCY;
+      if (last_read > cyc) held_low++;
+      if (last_read_high > cyc) held_high++;
+    end
+    if (producer_beat > 0) held_high = 0;
+    if (pix_ready && producer_beat == 0 && held_low >= 2)
+      fail($sformatf("pix_ready high for a new tile while both sets hold tiles not yet read"));
+    if (!pix_ready && held_high < 2)
+      fail($sformatf("pix_ready low with room in the tile buffer (beat %0d of the tile, %0d sets held)", producer_beat, held_high));
+  endtask
+
   task automatic check_beat();
     int gid = expected[0];
     int tile = gid / 64;
@@ -309,6 +349,7 @@ module fbc_tb;
       block_offer[gid] = cyc;
       block_mode[gid] = out_data[1:0];
       if (block == 0) first_offer(tile);
+      else check_block_offer(gid);
     end
     if (!out_ready) return;
     alive = tiles[tile].alive;
@@ -333,7 +374,6 @@ module fbc_tb;
     last_sent_data = out_data;
     last_sent_last = out_last;
     if (first_output_edge < 0) first_output_edge = cyc;
-    last_output_edge = cyc;
     beat_index++;
     if (beat_index == 4) begin
       beat_index = 0;
@@ -345,21 +385,45 @@ module fbc_tb;
     end
   endtask
 
-  // The first read of a tile lies between its last beat plus two and its first offer less the 16-cycle latency.
+  function automatic bit predicted(int tile);
+    return tiles[tile].serial >= 0 && tiles[tile].serial == stall_serial;
+  endfunction
+
+  // out_valid rises at edge R + LATENCY, so the bench samples it high first at the edge after.
+  // A tile's first read is the predicted one, or lies between the rule's earliest read and the
+  // first offer less the latency.
   task automatic first_offer(int tile);
-    longint read_low = tiles[tile].last_edge + 2;
-    longint read_high = cyc - 1 - 16;
+    longint read_low = tiles[tile].read_low;
+    longint read_high = cyc - 1 - LATENCY;
     int latency = int'(cyc - 1 - read_low);
+    bit exact = predicted(tile);
+    if (exact) read_high = read_low;
     if (read_high < read_low) read_high = read_low;
     tiles[tile].first_offer = cyc;
     tiles[tile].alive = masks_possible(read_low, read_high);
     tiles[tile].resolved = 1'b1;
+    if (exact) reads_predicted++;
+    if (exact ? latency != LATENCY : latency < LATENCY)
+      fail($sformatf("tile %0d: first word offered at edge %0d, %0d cycles after its %s first read at edge %0d, not %0d",
+                     tile, cyc, latency, exact ? "predicted" : "earliest", read_low, LATENCY));
     if (measure_latency) begin
+      if (!exact) fail($sformatf("tile %0d: first read not predicted with out_ready high", tile));
       latency_tiles++;
       if (latency > latency_max) latency_max = latency;
       if (latency < latency_min) latency_min = latency;
-      if (latency != 16) fail($sformatf("tile %0d: first word offered %0d cycles after its first read at T+2, not 16", tile, latency));
     end
+  endtask
+
+  // Every block is read no earlier than the rule allows, and exactly then while the reads are predicted.
+  task automatic check_block_offer(int gid);
+    int tile = gid / 64;
+    longint read = tiles[tile].read_low + BLOCK_CYCLES * (gid % 64);
+    if (cyc - 1 - read < LATENCY)
+      fail($sformatf("tile %0d block %0d offered at edge %0d, before the earliest read at edge %0d plus %0d",
+                     tile, gid % 64, cyc, read, LATENCY));
+    else if (predicted(tile) && cyc - 1 - read != LATENCY)
+      fail($sformatf("tile %0d block %0d offered at edge %0d, expected at edge %0d (read at edge %0d)",
+                     tile, gid % 64, cyc, read + LATENCY + 1, read));
   endtask
 
   task automatic complete_tile();
@@ -370,6 +434,17 @@ module fbc_tb;
     record.first_offer = NEVER;
     record.alive = '0;
     record.resolved = 1'b0;
+    record.read_low = cyc + 2;
+    if (bound_last_read + BLOCK_CYCLES > record.read_low) record.read_low = bound_last_read + BLOCK_CYCLES;
+    record.serial = -1;
+    if (schedule_known) begin
+      longint predicted = cyc + 2;
+      if (chain_last_read + BLOCK_CYCLES > predicted) predicted = chain_last_read + BLOCK_CYCLES;
+      chain_last_read = predicted + 63 * BLOCK_CYCLES;
+      record.read_low = predicted;
+      record.serial = stall_serial;
+    end
+    bound_last_read = record.read_low + 63 * BLOCK_CYCLES;
     tiles.push_back(record);
     for (int n = 0; n < 64; n++) begin
       expected.push_back((tiles.size() - 1) * 64 + n);
@@ -390,7 +465,6 @@ module fbc_tb;
     end else if (pix_valid && pix_ready) begin
       beats_accepted++;
       last_input_edge = cyc;
-      if (first_input_edge < 0) first_input_edge = cyc;
       if (producer_beat == 0) begin
         tiles_started++;
         last_tile_start_edge = cyc;
@@ -412,7 +486,7 @@ module fbc_tb;
     end
     offer = producer_tile >= 0 && (rst_n || producer_valid_in_reset);
     case (producer_rate)
-      QUARTER: offer = offer && cyc - last_input_edge >= 3;
+      QUARTER: offer = offer && cyc - last_input_edge >= BLOCK_CYCLES - 1;
       RANDOM: offer = offer && rnd_range(0, 99) < producer_probability;
       default: ;
     endcase
@@ -435,11 +509,16 @@ module fbc_tb;
     out_ready <= ready;
   endtask
 
+  // A drained stream leaves the queue empty, so reads follow the rule again.
   always @(posedge clk) begin
     cyc = cyc + 1;
     monitor_core();
     drive_producer();
     drive_receiver();
+    if (rst_n && !schedule_known && expected.size() == 0 && !out_valid) begin
+      schedule_known = 1'b1;
+      chain_last_read = -NEVER;
+    end
     ->clk_edge;
   end
 
@@ -457,6 +536,9 @@ module fbc_tb;
       epoch_end.push_back(NEVER);
     end
     expected.delete();
+    schedule_known = 1'b1;
+    chain_last_read = -NEVER;
+    bound_last_read = -NEVER;
     beat_index = 0;
     last_sent_data = '0;
     last_sent_last = 1'b0;
@@ -627,7 +709,7 @@ module fbc_tb;
     int tile = gid / 64;
     logic [7:0] set;
     if (block_mode[gid] >= 0) return block_mode[gid] == mode;
-    set = tiles[tile].resolved ? tiles[tile].alive : masks_possible(tiles[tile].last_edge + 2, high);
+    set = tiles[tile].resolved ? tiles[tile].alive : masks_possible(tiles[tile].read_low, high);
     for (int i = 0; i < 8; i++)
       if (set[i] && choose_mode(case_block(gid), {1'b1, i[2:0]}) == mode) return 1'b1;
     return 1'b0;
@@ -646,7 +728,7 @@ module fbc_tb;
         for (int n = 0; n < 64; n++) begin
           int gid = t * 64 + n;
           if (block_mode[gid] == mode && block_offer[gid] - 1 <= low) count_low++;
-          if (tiles[t].last_edge + 2 + 4 * n <= high && mode_possible(gid, mode, high)) count_high++;
+          if (tiles[t].read_low + BLOCK_CYCLES * n <= high && mode_possible(gid, mode, high)) count_high++;
         end
       end
       if (value >= count_low && value <= count_high) return;
@@ -767,7 +849,7 @@ module fbc_tb;
     longint start = cyc;
     forever begin
       for (int t = tiles.size() - 1; t >= 0; t--)
-        if (tiles[t].resolved && tiles[t].epoch == epoch && tiles[t].last_edge + 2 >= edge_index + 9) return;
+        if (tiles[t].resolved && tiles[t].epoch == epoch && tiles[t].read_low >= edge_index + 9) return;
       @(clk_edge);
       if (cyc - start > limit) begin
         fail($sformatf("no tile read within %0d cycles after edge %0d", limit, edge_index));
@@ -851,60 +933,61 @@ module fbc_tb;
   endtask
 
   // Tests
+  // Edge time, for power windows in runs whose clock never stops
+  function automatic real edge_ns(longint edge_index);
+    return $realtime - (cyc - edge_index) * period_ns;
+  endfunction
+
   task automatic test_workload();
     logic [31:0] value;
     real input_cycles;
     real output_cycles;
     real cycles_per_block;
-    int lanes;
-    real load_start_ns;
-    real load_end_ns;
     int first_tile = tiles.size();
+    int last_tile;
     measure_latency = 1'b1;
     send_tiles(0, case_tiles);
-    wait_tiles_started(1, 100);
-    load_start_ns = $realtime;
-    input_stalls = 0;
-    wait_tiles_completed(case_tiles / 2, 400 * case_tiles);
+    wait_tiles_completed(case_tiles / 2, 300 * BLOCK_CYCLES * case_tiles);
     for (int a = 4; a < 8; a++) cfg_read(a[3:0], value);
-    wait_drain(400 * case_tiles);
-    load_end_ns = $realtime;
+    wait_drain(300 * BLOCK_CYCLES * case_tiles);
     measure_latency = 1'b0;
     read_all_registers();
-    if (tiles.size() - first_tile != case_tiles) begin
-      fail("not every tile was sent");
+    if (tiles.size() - first_tile != case_tiles || case_tiles < 5) begin
+      fail("not every tile was sent, or too few tiles for a steady state");
       return;
     end
-    input_cycles = real'(tiles[$].last_edge - tiles[first_tile].last_edge) / ((case_tiles - 1) * 64);
-    output_cycles = real'(tiles[$].first_offer - tiles[first_tile].first_offer) / ((case_tiles - 1) * 64);
+    // Steady state from the third tile, the first whose beats wait for a free set
+    last_tile = tiles.size() - 1;
+    input_cycles = real'(tiles[last_tile].last_edge - tiles[first_tile + 2].last_edge) / ((case_tiles - 3) * 64);
+    output_cycles = real'(tiles[last_tile].first_offer - tiles[first_tile + 2].first_offer) / ((case_tiles - 3) * 64);
     cycles_per_block = input_cycles > output_cycles ? input_cycles : output_cycles;
-    lanes = int'(64.0 / cycles_per_block);
-    if (input_stalls != 0) fail($sformatf("pix_ready was low in %0d cycles of the sustained stream", input_stalls));
-    if (output_gaps != 0) fail($sformatf("out_valid was low in %0d cycles of the sustained stream", output_gaps));
-    if (lanes != 8 && lanes != 16) fail($sformatf("%0.3f cycles a block gives %0d lanes", cycles_per_block, lanes));
-    else if (cycles_per_block != 64.0 / lanes)
-      fail($sformatf("%0.3f cycles a block, not the %0.1f of %0d lanes", cycles_per_block, 64.0 / lanes, lanes));
-    $display("input %0.3f and output %0.3f cycles a block, latency %0d to %0d cycles over %0d tiles",
-             input_cycles, output_cycles, latency_min, latency_max, latency_tiles);
+    if (input_cycles != BLOCK_CYCLES || output_cycles != BLOCK_CYCLES)
+      fail($sformatf("input %0.3f and output %0.3f cycles a block, not the %0d of %0d lanes",
+                     input_cycles, output_cycles, BLOCK_CYCLES, fbc_pkg::LANES));
+    $display("input %0.3f and output %0.3f cycles a block, latency %0d to %0d cycles over %0d tiles, %0d first reads predicted",
+             input_cycles, output_cycles, latency_min, latency_max, latency_tiles, reads_predicted);
     $display("FIGURE cycles_per_block %0.2f", cycles_per_block);
-    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE lanes %0d", fbc_pkg::LANES);
     $display("FIGURE latency_cycles %0d", latency_max);
-    $display("FIGURE load_start_ns %0.1f", load_start_ns);
-    $display("FIGURE load_end_ns %0.1f", load_end_ns);
+    // Power window: whole tile periods of the steady state, from one tile's first word to another's
+    $display("FIGURE load_start_ns %0.1f", edge_ns(tiles[first_tile + 2].first_offer));
+    $display("FIGURE load_end_ns %0.1f", edge_ns(tiles[last_tile].first_offer));
   endtask
 
+  // A quarter of full load: one beat every BLOCK_CYCLES cycles, so that a block's four beats take four block periods
   task automatic test_quarter();
-    real load_start_ns;
+    int first_tile = tiles.size();
     producer_rate = QUARTER;
     measure_latency = 1'b1;
     send_tiles(0, 4);
-    wait_tiles_started(1, 100);
-    load_start_ns = $realtime;
-    input_stalls = 0;
-    wait_drain(6000);
+    wait_drain(1200 * BLOCK_CYCLES * 4);
     if (input_stalls != 0) fail($sformatf("pix_ready was low in %0d cycles at quarter load", input_stalls));
-    $display("FIGURE load_start_ns %0.1f", load_start_ns);
-    $display("FIGURE load_end_ns %0.1f", $realtime);
+    if (tiles.size() - first_tile != 4) begin
+      fail("not every tile was sent");
+      return;
+    end
+    $display("FIGURE load_start_ns %0.1f", edge_ns(tiles[first_tile + 1].first_offer));
+    $display("FIGURE load_end_ns %0.1f", edge_ns(tiles[first_tile + 3].first_offer));
     measure_latency = 1'b0;
     read_all_registers();
   endtask
@@ -924,7 +1007,7 @@ module fbc_tb;
     $display("FIGURE idle_start_ns %0.1f", idle_start_ns);
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     send_tiles(0, 1);
-    wait_drain(1000);
+    wait_drain(400 + 64 * BLOCK_CYCLES);
     read_all_registers();
     wait_clk(200);
     if (out_valid) fail("out_valid after the stream drained");
@@ -965,12 +1048,20 @@ module fbc_tb;
     wait_drain(8000);
   endtask
 
-  // Writes a mask in mid-tile so that the tile being sent is the first to use it.
+  // Writes a mask in mid-tile, after the first read of the tile before, so that the tile being sent is the first to use it.
   task automatic write_mask_for_next_tile(logic [3:0] mask, int tile_number);
-    wait_tiles_started(tile_number, 2000);
+    wait_tiles_started(tile_number, 300 * BLOCK_CYCLES);
+    while (tiles.size() > 0 && cyc <= tiles[tiles.size() - 1].read_low) @(clk_edge);
     wait_clk(6);
     cfg_write(4'd0, {rnd()} & 32'hFFFF_FFF0 | mask);
   endtask
+
+  // First read of the tile now being sent, at full rate with the reads predicted
+  function automatic longint next_first_read();
+    longint read = last_tile_start_edge + 257;
+    if (chain_last_read + BLOCK_CYCLES > read) read = chain_last_read + BLOCK_CYCLES;
+    return read;
+  endfunction
 
   task automatic run_mask_schedule(int count, logic [3:0] masks[]);
     int base = tiles_started;
@@ -1007,8 +1098,10 @@ module fbc_tb;
     feed_on = 1'b1;
     for (int i = 0; i < offsets.size(); i++) begin
       int target = tiles_started + 1;
-      wait_tiles_started(target, 2000);
-      wait_clk(256 - int'(offsets[i]) - 16);
+      longint read;
+      wait_tiles_started(target, 300 * BLOCK_CYCLES);
+      read = next_first_read();
+      while (cyc < read - offsets[i] - 16) @(clk_edge);
       cfg_write(4'd0, (rnd() & 32'hFFFF_FFF0) | (masks[i % 8] & {rnd_range(0, 1) == 1, 3'b111}));
       cfg_read(4'd0, value);
       cfg_read(4'(4 + rnd_range(0, 3)), value);
@@ -1086,24 +1179,34 @@ module fbc_tb;
     cfg_wait();
 
     // register-port reset alone after one mask write and after two, so that the toggle has either value:
-    // tiles coded during the reset keep the applied mask
+    // tiles whose first read falls while cfg_rst_n is low keep the applied mask
     for (int writes = 1; writes <= 2; writes++) begin
+      longint fall_edge;
+      longint rise_edge;
+      int checked = 0;
       both_resets_now();
       repeat (writes) cfg_write(4'd0, 32'hA);
       keep_traffic(FULL, HIGH);
-      wait_tiles_completed(tiles_completed + 2, 3000);
+      wait_tiles_completed(tiles_completed + 2, 300 * BLOCK_CYCLES);
       mid_clk();
-      first_tile = tiles.size();
       cfg_rst_n = 1'b0;
+      fall_edge = cyc;
       cfg_post(1'b0, 4'd0, 32'b0);
-      wait_clk(700);
+      wait_clk(100 * BLOCK_CYCLES);
       hold_cfg_reset();
       release_cfg_reset();
+      rise_edge = cyc;
       cfg_read(4'd0, value);
-      wait_tile_read_after(last_mask_ack(), 3000);
-      for (int t = first_tile; t < tiles.size() && t < first_tile + 2; t++)
-        if (tiles[t].alive != 8'h04)
-          fail($sformatf("tile %0d coded during the register-port reset: possible masks%s, expected a", t, mask_list(tiles[t].alive)));
+      wait_tile_read_after(last_mask_ack(), 300 * BLOCK_CYCLES);
+      foreach (tiles[t])
+        if (tiles[t].epoch == epoch && predicted(t) && tiles[t].read_low > fall_edge && tiles[t].read_low <= rise_edge) begin
+          checked++;
+          if (tiles[t].alive != 8'h04)
+            fail($sformatf("tile %0d, first read at edge %0d while cfg_rst_n was low (edges %0d to %0d): possible masks%s, expected a",
+                           t, tiles[t].read_low, fall_edge + 1, rise_edge, mask_list(tiles[t].alive)));
+        end
+      if (checked == 0) fail("no tile had its first read predicted during the register-port reset");
+      $display("%0d tiles read during the register-port reset kept mask a", checked);
     end
 
     // both resets together, with accesses in the first cycle after
@@ -1305,6 +1408,7 @@ module fbc_tb;
              words_checked, beats_checked, words_per_mode[0], words_per_mode[1], words_per_mode[2], words_per_mode[3],
              register_checks, core_resets, cfg_resets);
     $display("register acknowledge within %0d cfg_clk cycles, counter reads within %0d", ack_cycles_max_fast, ack_cycles_max_counter);
+    $display("%0d of %0d tiles had their first read predicted and checked to the edge", reads_predicted, tiles.size());
     if (words_checked == 0) fail("no word was checked");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
