@@ -73,3 +73,77 @@ check-floorplan-fails: $(BUILD)/place/$(DESIGN).odb
 	  status=$$?; cat $(BUILD)/check-floorplan-fails/report.txt; [ $$status -eq 1 ]
 	grep -q 'west column wants MY' $(BUILD)/check-floorplan-fails/report.txt
 	grep -q 'chain 0 does not reach scan_out' $(BUILD)/check-floorplan-fails/report.txt
+
+# Project checks
+# The targets that sign-off does not measure, each with a report in
+# $(CHECKS). Each *-fails target shows its check rejecting a small bad input
+# kept in tests/cases. The checks read the final database unless CHECK_STAGE
+# names another stage.
+CHECKS := $(BUILD)/checks
+CHECK_STAGE ?= final
+CHECK_DB = $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
+CLOCK_TREE_STAGES ?= cts final
+FINAL_SPEF ?= $(BUILD)/final/$(DESIGN).spef
+CHECK_TARGETS := check-slvt check-gating check-clock-tree check-utilization check-power check-four-state check-scan
+
+.PHONY: check-targets check-fails $(CHECK_TARGETS) $(addsuffix -fails,$(CHECK_TARGETS))
+
+# Every check runs even after a miss, and the summary lists each verdict.
+check-targets:
+	@status=0; for target in $(CHECK_TARGETS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	  echo "Project checks:"; for target in $(CHECK_TARGETS); do \
+	    report=$(CHECKS)/$${target#check-}.txt; \
+	    printf '  %-20s %s\n' $$target "$$(grep -E '^(PASS|FAIL|cannot run)' $$report 2>/dev/null | tail -1 || echo 'no report')"; \
+	  done; exit $$status
+
+check-fails:
+	@status=0; for target in $(addsuffix -fails,$(CHECK_TARGETS)); do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+
+check-slvt: $(CHECK_DB)
+	@mkdir -p $(CHECKS)
+	$(OPENROAD_PYTHON) scripts/check_slvt.py $(CHECK_DB) 2>&1 | tee $(CHECKS)/slvt.txt
+
+check-slvt-fails:
+	@mkdir -p $(CHECKS)
+	$(OPENROAD_PYTHON) scripts/check_slvt.py tests/cases/slvt_bad.v > $(CHECKS)/slvt-fails.txt 2>&1; \
+	  status=$$?; cat $(CHECKS)/slvt-fails.txt; [ $$status -eq 1 ]
+	grep -q '^slvt_share_pct 75.00 of 4 cells' $(CHECKS)/slvt-fails.txt
+
+check-gating: $(CHECK_DB)
+	@mkdir -p $(CHECKS)
+	$(OPENROAD_PYTHON) scripts/check_gating.py $(CHECK_DB) 2>&1 | tee $(CHECKS)/gating.txt
+
+check-gating-fails:
+	@mkdir -p $(CHECKS)
+	$(OPENROAD_PYTHON) scripts/check_gating.py tests/cases/gating_bad.v > $(CHECKS)/gating-fails.txt 2>&1; \
+	  status=$$?; cat $(CHECKS)/gating-fails.txt; [ $$status -eq 1 ]
+	grep -q '^gated_flops_pct 25.00 of 4 flops' $(CHECKS)/gating-fails.txt
+
+# The SPEF is read where the stage has one; a routed stage without it is
+# extracted, and an unrouted one estimated from placement.
+check-clock-tree: $(foreach stage,$(CLOCK_TREE_STAGES),$(BUILD)/$(stage)/$(DESIGN).odb)
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/clock-tree.txt
+	status=0; for stage in $(CLOCK_TREE_STAGES); do \
+	  CHECK_DESIGN=$(BUILD)/$$stage/$(DESIGN).odb CHECK_SDC=$(FUNC_SDC) \
+	  CHECK_SPEF=$$([ $$stage = final ] && ls $(FINAL_SPEF) 2>/dev/null) \
+	  $(OPENROAD) scripts/check_clock_tree.tcl 2>&1 | grep -v '^\[INFO' | tee -a $(CHECKS)/clock-tree.txt || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo FAIL >> $(CHECKS)/clock-tree.txt; fi; exit $$status
+
+check-clock-tree-fails:
+	@mkdir -p $(CHECKS)
+	DESIGN=clock_tree_bad CHECK_DESIGN=tests/cases/clock_tree_bad.v CHECK_SDC=tests/cases/clock_tree_bad.sdc \
+	  $(OPENROAD) scripts/check_clock_tree.tcl > $(CHECKS)/clock-tree-fails.txt 2>&1; \
+	  status=$$?; grep -v '^\[INFO' $(CHECKS)/clock-tree-fails.txt; [ $$status -eq 1 ]
+	grep -q '^skew_clk_ps 218.1, limit 80' $(CHECKS)/clock-tree-fails.txt
+
+check-utilization: $(BUILD)/floorplan/$(DESIGN).odb
+	@mkdir -p $(CHECKS)
+	$(OPENROAD_PYTHON) scripts/check_utilization.py $(BUILD)/floorplan/$(DESIGN).odb 2>&1 | tee $(CHECKS)/utilization.txt
+
+check-utilization-fails:
+	@mkdir -p $(CHECKS)
+	$(OPENROAD_PYTHON) scripts/check_utilization.py tests/cases/utilization_bad.def > $(CHECKS)/utilization-fails.txt 2>&1; \
+	  status=$$?; cat $(CHECKS)/utilization-fails.txt; [ $$status -eq 1 ]
+	grep -q '^utilization_pct 5.00, target 54' $(CHECKS)/utilization-fails.txt
