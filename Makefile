@@ -147,3 +147,24 @@ check-utilization-fails:
 	$(OPENROAD_PYTHON) scripts/check_utilization.py tests/cases/utilization_bad.def > $(CHECKS)/utilization-fails.txt 2>&1; \
 	  status=$$?; cat $(CHECKS)/utilization-fails.txt; [ $$status -eq 1 ]
 	grep -q '^utilization_pct 5.00, target 54' $(CHECKS)/utilization-fails.txt
+
+CHECK_NETLIST = $(CHECKS)/$(CHECK_STAGE)/$(DESIGN).v
+$(CHECK_NETLIST): $(CHECK_DB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	CHECK_DESIGN=$(CHECK_DB) CHECK_NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl > $(@D)/write_netlist.log
+
+# On the RTL, the synthesized netlist and the stage's netlist
+check-four-state: $(NETLIST) $(CHECK_NETLIST)
+	@mkdir -p $(CHECKS)
+	report=$(CHECKS)/four-state.txt; status=0; \
+	$(PYTHON_EXE) scripts/check_four_state.py $(CHECKS)/four-state/rtl > $$report 2>&1 || status=1; \
+	$(PYTHON_EXE) scripts/check_four_state.py $(CHECKS)/four-state/synth --netlist $(NETLIST) >> $$report 2>&1 || status=1; \
+	$(PYTHON_EXE) scripts/check_four_state.py $(CHECKS)/four-state/$(CHECK_STAGE) --netlist $(CHECK_NETLIST) >> $$report 2>&1 || status=1; \
+	if [ $$status -ne 0 ]; then echo FAIL >> $$report; fi; cat $$report; exit $$status
+
+check-four-state-fails:
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/check_four_state.py $(CHECKS)/four-state/bad --sources tests/cases/four_state_bad.sv \
+	  --top four_state_bad > $(CHECKS)/four-state-fails.txt 2>&1; \
+	  status=$$?; cat $(CHECKS)/four-state-fails.txt; [ $$status -eq 1 ]
+	grep -q '^  unknown pix_ready *[1-9][0-9]* samples' $(CHECKS)/four-state-fails.txt
