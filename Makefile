@@ -168,3 +168,15 @@ check-four-state-fails:
 	  --top four_state_bad > $(CHECKS)/four-state-fails.txt 2>&1; \
 	  status=$$?; cat $(CHECKS)/four-state-fails.txt; [ $$status -eq 1 ]
 	grep -q '^  unknown pix_ready *[1-9][0-9]* samples' $(CHECKS)/four-state-fails.txt
+
+# Chains are stitched after placement, so any stage from place on has them.
+check-scan: $(CHECK_NETLIST)
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/check_scan.py $(CHECKS)/scan $(CHECK_NETLIST) 2>&1 | tee $(CHECKS)/scan.txt
+
+check-scan-fails:
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/check_scan.py $(CHECKS)/scan-bad tests/cases/scan_bad.v --top scan_bad \
+	  > $(CHECKS)/scan-fails.txt 2>&1; status=$$?; cat $(CHECKS)/scan-fails.txt; [ $$status -eq 1 ]
+	grep -q '^  chain  3: .* 32 of 64 bits wrong' $(CHECKS)/scan-fails.txt
+	grep -q '^chains_shifting 15 of 16' $(CHECKS)/scan-fails.txt
