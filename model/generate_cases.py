@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the fbc test vectors in tests/cases from the reference model."""
 
+import bisect
 import itertools
 import math
 import os
@@ -468,6 +469,189 @@ def distinct_tiles():
     return [tile]
 
 
+# Near ties and sums just past a power of two
+#
+# A wrong error sum shows at the ports only through the mode it chooses. Where the best two errors lie
+# within 8, a small move of either sum changes the mode; where a sum lies just past 2^k, the carry into
+# bit k has rippled up from low bits, and losing it changes the mode. Channels are coded apart, so a
+# block's errors are the sums of its four channels' errors.
+
+def window_channel(rng):
+    top = rng.randrange(1, 31)
+    spread = rng.choice((0, 1, 2, 4, 6, 9))
+    negative = rng.choice((0.0, 0.3, 0.5))
+    samples = []
+    for _ in range(16):
+        e = max(0, top - rng.randrange(spread + 1))
+        g = rng.randrange(1024, 2048) if e else rng.randrange(1024)
+        samples.append(make_half(int(rng.random() < negative), e, g))
+    return samples
+
+
+def flush_channel(rng):
+    # One sample sets a high exponent; mode 0 flushes the others to zero or one step.
+    top = rng.randrange(18, 31)
+    samples = [make_half(0, top, rng.randrange(1024, 2048))]
+    for _ in range(15):
+        e = max(1, top - rng.randrange(5, 10))
+        samples.append(make_half(rng.randrange(2), e, rng.randrange(1024, 2048)))
+    rng.shuffle(samples)
+    return samples
+
+
+def quad_channel(rng):
+    top = rng.randrange(8, 31)
+    samples = [None] * 16
+    for q in range(model.QUADS):
+        quad_top = max(1, top - rng.choice((0, 1, 2, 3, 5, 8)))
+        for p in pixels_of_quad(q):
+            e = max(1, quad_top - rng.randrange(3))
+            samples[p] = make_half(rng.randrange(2), e, rng.randrange(1024, 2048))
+    return samples
+
+
+def range_channel(rng):
+    span = rng.randrange(1, 1 << rng.randrange(1, 16))
+    low = rng.randrange(-31743, 31744 - span)
+    return [from_code(low + rng.randrange(span + 1)) for _ in range(16)]
+
+
+def nudge(rng, samples):
+    # A few samples moved off their grid by a little, so that the errors can be small.
+    for position in rng.sample(range(16), rng.randrange(5)):
+        a = samples[position] & 0x7FFF
+        a = min(max(a + rng.choice((-1, 1)) * rng.randrange(1, 20), 0), 31743)
+        samples[position] = (samples[position] & 0x8000) | a
+    return samples
+
+
+def fallback_grid_channel(rng):
+    # Mode 3 codes these exactly; the modes with a shared exponent lose the small ones.
+    return nudge(rng, [(rng.randrange(2) << 15) | 512 * rng.randrange(1, 62) for _ in range(16)])
+
+
+def exponent_grid_channel(rng):
+    # Mode 0 codes these exactly, since all share the largest exponent.
+    e = rng.randrange(1, 31)
+    return nudge(rng, [make_half(rng.randrange(2), e, 1024 + 32 * rng.randrange(32)) for _ in range(16)])
+
+
+def spike_channel(rng):
+    # Samples on every grid but one or two, which modes 0 and 1 flush, so that a single pixel's (and
+    # often the first row's) error sum is large; the first pixels are chosen half the time.
+    top = rng.randrange(16, 31)
+    samples = [make_half(rng.randrange(2), top, 1024 + 512 * rng.randrange(2)) if rng.random() < 0.3 else 0
+               for _ in range(16)]
+    samples[rng.randrange(16)] = make_half(0, top, 1024)
+    for _ in range(rng.randrange(1, 3)):
+        position = rng.randrange(2) if rng.random() < 0.5 else rng.randrange(16)
+        e = max(1, top - rng.randrange(7, 12))
+        samples[position] = make_half(rng.randrange(2), e, rng.randrange(1024, 2048))
+    return samples
+
+
+def near_tie_library(rng):
+    styles = (window_channel, flush_channel, quad_channel, range_channel, lambda r: tie_channel(r),
+              fallback_grid_channel, exponent_grid_channel, spike_channel, spike_channel)
+    library = [[0] * 16]
+    while len(library) < 700:
+        library.append(rng.choice(styles)(rng))
+    return [(samples, channel_errors(samples)) for samples in library]
+
+
+def channel_pairs(library):
+    pairs = []
+    for first in range(len(library)):
+        for second in range(first, len(library)):
+            errors = tuple(a + b for a, b in zip(library[first][1], library[second][1]))
+            pairs.append(((first, second), errors))
+    return pairs
+
+
+def pair_block(rng, library, first, second):
+    channels = [library[index][0] for index in first + second]
+    rng.shuffle(channels)
+    return channel_block(channels)
+
+
+def near_tie_blocks(rng, library, pairs, count_per_target):
+    # Targets: winner, loser, margin (0 only where ties go to the winner) and the winner's bit length.
+    # The two are the best modes under the mask that allows them and mode 3, and the length is
+    # given up if no block has it. Modes 0, 1 and 3 reconstruct even codes, so their errors differ
+    # by even amounts only.
+    by_difference = {}
+    for winner, loser in itertools.permutations(range(model.MODES), 2):
+        index = {}
+        for number, (_, errors) in enumerate(pairs):
+            index.setdefault(errors[loser] - errors[winner], []).append(number)
+        by_difference[winner, loser] = index
+    blocks = []
+    lengths = itertools.cycle(range(3, 16))
+    for winner, loser in itertools.permutations(range(model.MODES), 2):
+        index = by_difference[winner, loser]
+        others = [m for m in (model.FALLBACK_MODE,) if m not in (winner, loser)]
+        for margin in range(0 if winner < loser else 1, 9):
+            if margin % 2 and 2 not in (winner, loser):
+                continue
+            for _ in range(count_per_target):
+                length = next(lengths)
+                for attempt in range(4000):
+                    first, first_errors = rng.choice(pairs)
+                    candidates = index.get(margin - (first_errors[loser] - first_errors[winner]))
+                    if not candidates:
+                        continue
+                    second, second_errors = pairs[rng.choice(candidates)]
+                    errors = [a + b for a, b in zip(first_errors, second_errors)]
+                    if attempt < 3000 and abs(errors[winner].bit_length() - length) > 1:
+                        continue
+                    if all(errors[m] > errors[loser] for m in others):
+                        blocks.append(pair_block(rng, library, first, second))
+                        break
+    return blocks
+
+
+def power_crossing_blocks(rng, library, pairs):
+    # One mode's sum lies in [2^k, 2^k + 64) and loses, and every other mode's sum is above the
+    # remainder, so a lost carry into bit k makes that mode win.
+    tops = {0: 20, 1: 20, 2: 15, 3: 14}
+    blocks = []
+    for mode, top in tops.items():
+        ordered_pairs = sorted(pairs, key=lambda entry: entry[1][mode])
+        keys = [entry[1][mode] for entry in ordered_pairs]
+        for k in range(7, top + 1):
+            found = 0
+            for _ in range(200000):
+                first, first_errors = rng.choice(pairs)
+                low = (1 << k) - first_errors[mode]
+                if low < 0:
+                    continue
+                start = bisect.bisect_left(keys, low)
+                end = bisect.bisect_left(keys, low + 64)
+                if start == end:
+                    continue
+                second, second_errors = ordered_pairs[rng.randrange(start, end)]
+                errors = [a + b for a, b in zip(first_errors, second_errors)]
+                remainder = errors[mode] - (1 << k)
+                if model.decide(errors) != mode and all(errors[m] > remainder for m in range(model.MODES) if m != mode):
+                    blocks.append(pair_block(rng, library, first, second))
+                    found += 1
+                    if found == 2:
+                        break
+    return blocks
+
+
+def near_ties_tiles():
+    rng = random.Random(5)
+    library = near_tie_library(rng)
+    pairs = channel_pairs(library)
+    blocks = near_tie_blocks(rng, library, pairs, 4) + power_crossing_blocks(rng, library, pairs)
+    while len(blocks) % model.TILE_BLOCKS:
+        blocks += near_tie_blocks(rng, library, pairs, 1)[:model.TILE_BLOCKS - len(blocks) % model.TILE_BLOCKS]
+    rng.shuffle(blocks)
+    return [model.tile_from_blocks(blocks[start:start + model.TILE_BLOCKS])
+            for start in range(0, len(blocks), model.TILE_BLOCKS)]
+
+
 # Files
 
 def write_case(name, tiles):
@@ -499,6 +683,7 @@ def main():
         ("edges", edges),
         ("alternating", alternating_tiles()),
         ("distinct", distinct_tiles()),
+        ("near_ties", near_ties_tiles()),
     )
     print("%-12s %5s %5s %6s %6s %6s %6s %7s" % ("case", "tiles", "blocks", "mode0", "mode1", "mode2", "mode3", "changes"))
     for name, tiles in cases:

@@ -1050,7 +1050,7 @@ module fbc_tb;
 
   // Writes a mask in mid-tile, after the first read of the tile before, so that the tile being sent is the first to use it.
   task automatic write_mask_for_next_tile(logic [3:0] mask, int tile_number);
-    wait_tiles_started(tile_number, 300 * BLOCK_CYCLES);
+    wait_tiles_started(tile_number, 128 * BLOCK_CYCLES * (tile_number - tiles_started + 1));
     while (tiles.size() > 0 && cyc <= tiles[tiles.size() - 1].read_low) @(clk_edge);
     wait_clk(6);
     cfg_write(4'd0, {rnd()} & 32'hFFFF_FFF0 | mask);
@@ -1323,6 +1323,13 @@ module fbc_tb;
     read_all_registers();
   endtask
 
+  // Format edge cases, then blocks whose best two errors lie within 8, where a wrong carry in an error sum changes the mode
+  task automatic test_edges();
+    test_case_masks(8);
+    load_case("near_ties");
+    test_case_masks(8);
+  endtask
+
   task automatic test_alternating();
     test_case_masks(1);
     ready_mode = RANDOM;
@@ -1397,7 +1404,7 @@ module fbc_tb;
       "backpressure": test_backpressure();
       "registers": test_registers();
       "resets": test_resets();
-      "edges": test_case_masks(8);
+      "edges": test_edges();
       "alternating": test_alternating();
       "distinct": test_case_masks(5);
       default: fail($sformatf("unknown test %s", test_name));
