@@ -191,9 +191,10 @@ or ``C`` cycles after the previous tile's last block read if that is later.
 A read waits while the output queue has no free slot for its word.
 
 The latency from a block's read to its first beat is ``12 + C`` cycles (20)
-while ``out_ready`` is high: for a block read at edge ``R``, ``out_valid`` is
-first seen high at edge ``R + 12 + C``. With the receiver stalling, a word
-waits in the queue and the latency grows by the stall.
+while ``out_ready`` is high: for a block read at edge ``R``, ``out_valid``
+rises just after edge ``R + 12 + C``, so the first beat can be taken at edge
+``R + 13 + C``. With the receiver stalling, a word waits in the queue and the
+latency grows by the stall.
 
 ``pix_ready`` is high whenever the tile buffer has room for the next beat and
 the core is out of reset, and low otherwise. A set of the buffer takes new
@@ -258,7 +259,8 @@ the domain's clock after the pin rises.
 While ``rst_n`` is low, ``pix_ready`` and ``out_valid`` are low from the
 moment the pin falls, with or without ``clk``. While ``cfg_rst_n`` is low,
 ``cfg_ack`` is low in the same way. No port accepts a transfer while the
-logic behind it is in reset.
+logic behind it is in reset. After ``rst_n`` rises, ``pix_ready`` rises just
+after the fourth edge of ``clk``.
 
 A core reset alone drops every tile not yet read completely, every block in
 flight and every word not yet sent completely, and clears the counters. The producer and the
