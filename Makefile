@@ -180,3 +180,18 @@ check-scan-fails:
 	  > $(CHECKS)/scan-fails.txt 2>&1; status=$$?; cat $(CHECKS)/scan-fails.txt; [ $$status -eq 1 ]
 	grep -q '^  chain  3: .* 32 of 64 bits wrong' $(CHECKS)/scan-fails.txt
 	grep -q '^chains_shifting 15 of 16' $(CHECKS)/scan-fails.txt
+
+# Activity from the workload, quarter and idle runs of the bench on the
+# stage's netlist, power at TT with the routed design's parasitics.
+check-power: $(CHECK_DB) $(CHECK_NETLIST)
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/check_power.py $(CHECKS)/power $(CHECK_DB) --netlist $(CHECK_NETLIST) \
+	  $$([ $(CHECK_STAGE) = final ] && [ -f $(FINAL_SPEF) ] && echo --spef $(FINAL_SPEF)) 2>&1 | tee $(CHECKS)/power.txt
+
+check-power-fails:
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/check_power.py $(CHECKS)/power-bad tests/cases/power_bad.v --sdc tests/cases/power_bad.sdc \
+	  --saif tests/cases/power_bad.workload.saif tests/cases/power_bad.quarter.saif tests/cases/power_bad.idle.saif \
+	  --scope power_bad --top power_bad > $(CHECKS)/power-fails.txt 2>&1; \
+	  status=$$?; cat $(CHECKS)/power-fails.txt; [ $$status -eq 1 ]
+	grep -q '^idle_power_pct 43.1 of full load, limit 15' $(CHECKS)/power-fails.txt
