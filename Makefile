@@ -18,10 +18,13 @@ include flow/ci.mk
 NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
 export DESIGN BUILD NETLIST FUNC_SDC
 
-.PHONY: all floorplan place picture ci-flow check-floorplan check-floorplan-fails stage-inputs
-all: place
+.PHONY: all floorplan place cts route finish signoff picture ci-flow check-floorplan check-floorplan-fails stage-inputs
+all: finish
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
+cts: $(BUILD)/cts/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+finish: $(BUILD)/final/$(DESIGN).gds
 
 # Stages
 # Each stage's stamp holds the sha256 of its inputs and is rewritten only
@@ -45,6 +48,62 @@ $(BUILD)/place/inputs.sha256: $(PLACE_INPUTS) stage-inputs
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(@D)/place.log
+
+CTS_INPUTS := $(BUILD)/place/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/clock.tcl
+ROUTE_INPUTS := $(BUILD)/cts/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/route.tcl
+FINAL_INPUTS := $(BUILD)/route/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/finish.tcl flow/stream.py
+
+$(BUILD)/cts/inputs.sha256: $(CTS_INPUTS) stage-inputs
+	@mkdir -p $(@D)
+	@sha256sum $(CTS_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
+	$(OPENROAD) flow/clock.tcl 2>&1 | tee $(@D)/cts.log
+
+# Routing runs on more threads than the other stages where the machine has
+# them free.
+ROUTE_THREADS ?= $(THREADS)
+
+$(BUILD)/route/inputs.sha256: $(ROUTE_INPUTS) stage-inputs
+	@mkdir -p $(@D)
+	@sha256sum $(ROUTE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
+	openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/route.tcl 2>&1 | tee $(@D)/route.log
+
+# The final database, DEF, netlist and parasitics, then the GDS
+$(BUILD)/final/inputs.sha256: $(FINAL_INPUTS) stage-inputs
+	@mkdir -p $(@D)
+	@sha256sum $(FINAL_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
+	klayout -b -r flow/stream.py -rd definition=$(BUILD)/final/$(DESIGN).def -rd layout=$@ \
+	  2>&1 | tee $(@D)/stream.log
+
+# Sign-off
+# The run empties its folder first, so its stamp and log stand beside it. The
+# log is kept when the verdict fails, so that make runs it again only when one
+# of its inputs changes.
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+SIGNOFF_INPUTS := $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds $(NETLIST) design.json \
+  $(SYNTH_RTL) $(wildcard signoff/* constraints/*.sdc tb/* sim/* model/*.py tests/cases/*) doc/interface.rst
+.PRECIOUS: $(SIGNOFF_DIR).log
+
+signoff: $(SIGNOFF_DIR).log
+
+$(SIGNOFF_DIR).sha256: $(SIGNOFF_INPUTS) stage-inputs
+	@mkdir -p $(@D)
+	@sha256sum $(SIGNOFF_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SIGNOFF_DIR).log: $(SIGNOFF_DIR).sha256
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(THREADS) 2>&1 | tee $@
 
 stage-inputs:
 
