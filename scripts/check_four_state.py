@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist_tools import legal_copy  # noqa: E402
+from netlist_tools import legal_copy, note_renamed  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests/checks/fbc_four_state_tb.sv"
@@ -80,8 +80,7 @@ def rtl_sources(folder):
 
 def netlist_sources(netlist, folder):
     copy = folder / "netlist.v"
-    for name in legal_copy(netlist, copy):
-        print(f"note: net {name} renamed {name}_net in the copy, since an instance has its name")
+    note_renamed(legal_copy(netlist, copy))
     netlist = copy
     models = folder / "cells.v"
     result = subprocess.run([sys.executable, str(ROOT / "scripts/liberty_models.py"), str(netlist), str(models),

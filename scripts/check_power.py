@@ -9,7 +9,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist_tools import legal_copy  # noqa: E402
+from netlist_tools import legal_copy, note_renamed  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 SRAM_MODEL = ROOT / "sim/fakeram7_64x256.sv"
@@ -158,8 +158,7 @@ def main():
         if arguments.netlist is None:
             cannot_run("no netlist to simulate")
         netlist = folder / "netlist.v"
-        for name in legal_copy(arguments.netlist, netlist):
-            print(f"note: net {name} renamed {name}_net in the copy, since an instance has its name")
+        note_renamed(legal_copy(arguments.netlist, netlist))
         models = folder / "cells.v"
         result = subprocess.run([sys.executable, str(ROOT / "scripts/liberty_models.py"), str(netlist), str(models),
                                  "--modeled", "fakeram7_64x256"], capture_output=True, text=True)

@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist_tools import legal_copy, read  # noqa: E402
+from netlist_tools import legal_copy, note_renamed, read  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests/checks/fbc_scan_tb.sv"
@@ -73,8 +73,7 @@ def main():
     print(f"design: netlist {arguments.netlist}")
 
     netlist_file = folder / "netlist.v"
-    for name in legal_copy(arguments.netlist, netlist_file):
-        print(f"note: net {name} renamed {name}_net in the copy, since an instance has its name")
+    note_renamed(legal_copy(arguments.netlist, netlist_file))
     models = folder / "cells.v"
     result = subprocess.run([sys.executable, str(ROOT / "scripts/liberty_models.py"), str(netlist_file), str(models),
                              "--modeled", "fakeram7_64x256"], capture_output=True, text=True)

@@ -40,12 +40,20 @@ def legal_copy(source, output):
     """
     text = source.read_text()
     instances = {clean(name) for cell, name, _ in INSTANCE.findall(text) if cell not in KEYWORDS}
-    clashes = sorted({clean(name) for name in WIRE.findall(text)} & instances)
-    for name in clashes:
-        plain = re.escape(name)
-        text = re.sub(rf"^(\s*wire\s+){plain}(\s*;)", rf"\g<1>{name}_net\g<2>", text, flags=re.M)
-        text = re.sub(rf"(\.\w+\(\s*){plain}(\s*\))", rf"\g<1>{name}_net\g<2>", text)
-        text = re.sub(rf"^(\s*assign\s+){plain}(\s*=)", rf"\g<1>{name}_net\g<2>", text, flags=re.M)
-        text = re.sub(rf"(=\s*){plain}(\s*;)", rf"\g<1>{name}_net\g<2>", text)
+    clashes = {clean(name) for name in WIRE.findall(text)} & instances
+
+    def rename(match):
+        name = match.group(2)
+        return match.group(1) + (f"{name}_net" if name in clashes else name) + match.group(3)
+
+    for pattern in (r"^(\s*wire\s+)([A-Za-z_][\w$]*)(\s*;)", r"(\.\w+\(\s*)([A-Za-z_][\w$]*)(\s*\))",
+                    r"^(\s*assign\s+)([A-Za-z_][\w$]*)(\s*=)", r"(=\s*)([A-Za-z_][\w$]*)(\s*;)"):
+        text = re.sub(pattern, rename, text, flags=re.M)
     output.write_text(text)
-    return clashes
+    return sorted(clashes)
+
+
+def note_renamed(names):
+    if names:
+        examples = ", ".join(names[:3])
+        print(f"note: {len(names)} nets renamed with _net in the copy, since instances have their names ({examples}, ...)")
