@@ -57,6 +57,7 @@ foreach clock [get_clocks *] {
   }
   set earliest ""
   set latest ""
+  set earliest_early ""
   set macros 0
   foreach pin $sinks {
     set arrival [get_property $pin arrival_max_rise]
@@ -66,6 +67,10 @@ foreach clock [get_clocks *] {
     }
     if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
       incr macros
+    }
+    set early [get_property $pin arrival_min_rise]
+    if {$earliest_early eq "" || $early < $earliest_early} {
+      set earliest_early $early
     }
     if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
       set earliest [list $arrival [get_full_name $pin]]
@@ -79,6 +84,8 @@ foreach clock [get_clocks *] {
   puts "clock $name: [llength $sinks] sinks, $macros of them SRAM clock pins"
   puts [format "  earliest %6.1f ps at %s" {*}$earliest]
   puts [format "  latest   %6.1f ps at %s" {*}$latest]
+  puts [format "  spread with the early derate on the earliest sink %.1f ps, not judged" \
+    [expr {[lindex $latest 0] - $earliest_early}]]
   if {$name eq $limited_clock} {
     puts [format "insertion_delay_%s_ps %.1f, limit %.0f" $name $insertion $insertion_limit]
     puts [format "skew_%s_ps %.1f, limit %.0f" $name $skew $skew_limit]
