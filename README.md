@@ -8,23 +8,23 @@ The placed block at commit a6ffd50: the SRAM columns sit on the west and east ed
 
 ## Status
 
-The block is placed, not routed, and not signed off. Figures below come from commit a6ffd50 (run record runs/place-a6ffd50.rst) and from the testbench at commit 0a498ad.
+The block is placed and has a clock tree; it is not routed and not signed off. The figures below come from commit a6ffd50 (placement, runs/place-a6ffd50.rst), the clock-tree trial on the same netlist (runs/cts-route-trial.rst), and the testbench and sign-off's function checks at commit f8de8c3.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS, `func` | 0 ps | +20.6 ps WNS, placed, ideal clocks | runs/place-a6ffd50.rst |
-| Hold at SS and FF | 0 ps | not yet run | |
+| Setup at SS, `func` | 0 ps | +8.7 ps after the clock tree; -6.0 ps at global route | runs/cts-route-trial.rst |
+| Hold at SS and FF | 0 ps | -0.7 ps after the clock tree; -19.8 ps at global route | runs/cts-route-trial.rst |
 | Throughput | 64/`LANES` cycles a block | 8.0 at 8 lanes | testbench `+test=workload` |
 | Latency, read to first beat | 24 cycles | 20 | testbench `+test=workload` |
-| Cells | about 50,000 placed | 45,939 | runs/place-a6ffd50.rst |
+| Cells | about 50,000 placed | 45,939 placed; 55,342 with taps and hold buffers after the tree | runs/place-a6ffd50.rst, runs/cts-route-trial.rst |
 | Starting utilization | 54% | 54.1% | runs/place-a6ffd50.rst |
-| Clock gating | 90% of flops | 99% in synthesis (estimate) | runs/synthesis-first.rst |
-| SLVT share | 35% of cells | 0% placed | runs/place-a6ffd50.rst |
-| Insertion delay, skew at SS | 350 ps, 80 ps | no tree yet | |
+| Clock gating | 90% of flops | 98.4% | runs/cts-route-trial.rst |
+| SLVT share | 35% of cells | 3.1% | runs/cts-route-trial.rst |
+| Insertion delay, skew at SS | 350 ps, 80 ps | 354.7 ps (missed), 67.1 ps | runs/cts-route-trial.rst |
 | Static IR drop | 3% a rail | not yet run | |
 | Idle, quarter-load power | 15%, 40% of full load | not yet run | |
 
-Closed: the specification, the reference model, the RTL and its testbench (design and bench of sign-off pass), synthesis, floorplan, power grid, scan stitching and placement with early sign-off of the constraints. Open: the clock tree, routing, GDS, the full sign-off run and the project's target scripts. Each open sign-off item stands in signoff/pending.
+Closed: the specification, the reference model, the RTL and its testbench (sign-off's design, bench and mutants pass; coverage 100% of lines and branches), synthesis, floorplan, power grid, scan stitching and placement with early sign-off of the constraints. Open: clock insertion 4.7 ps over its limit, detailed routing, GDS, the full sign-off run, and the project's target scripts on a routed database. Each open item stands in signoff/pending. The mutants that survive are four clock-gate enables and a reset value whose change no port can show; they are listed in the sign-off log and no test reaches them yet.
 
 ## Documents
 
