@@ -15,8 +15,12 @@ global_placement -timing_driven -density 0.60
 # Chains follow the global placement, before any cell is legalized.
 scan_stitch 16 $::env(BUILD)/place/scan_chains.txt
 
+# scan_en is held by case analysis, and repair_design leaves such a net
+# alone, so it is freed here to get its buffer tree to the scan flops.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Timing repair on LVT first. SLVT is then allowed for what LVT leaves, but
 # never in a flop, latch or clock gate, which keeps the SLVT share small.
