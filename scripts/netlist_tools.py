@@ -55,5 +55,5 @@ def legal_copy(source, output):
 
 def note_renamed(names):
     if names:
-        examples = ", ".join(names[:3])
-        print(f"note: {len(names)} nets renamed with _net in the copy, since instances have their names ({examples}, ...)")
+        examples = ", ".join(names[:3]) + (", ..." if len(names) > 3 else "")
+        print(f"note: {len(names)} nets renamed with _net in the copy, since instances have their names ({examples})")
