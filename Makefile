@@ -83,7 +83,7 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
-	klayout -b -r flow/stream.py -rd definition=$(BUILD)/final/$(DESIGN).def -rd layout=$@ \
+	klayout -b -r flow/stream.py -rd definition=$(BUILD)/final/$(DESIGN).def -rd output=$@ \
 	  2>&1 | tee $(@D)/stream.log
 
 # Sign-off
@@ -107,10 +107,12 @@ $(SIGNOFF_DIR).log: $(SIGNOFF_DIR).sha256
 
 stage-inputs:
 
-# Layout picture of the placed block
-picture: $(BUILD)/place/$(DESIGN).png
+# Layout pictures of the placed and the routed block
+picture: $(BUILD)/place/$(DESIGN).png $(BUILD)/final/$(DESIGN).png
 $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/place/$(DESIGN).def $@
+$(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).odb flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/final/$(DESIGN).def $@
 
 # Checks
 # CI runs the flow through placement. It fails on a constraint that matches

@@ -101,9 +101,22 @@ foreach point $trunk_points {
     -buffer_name clock_trunk_$index -net_name clock_trunk_$index
   incr index
 }
-set root_net [[lindex $loads 0] getNet]
 puts [format "clock trunk: %d buffers from the pin to the root at %.1f %.1f um" \
   [llength $trunk_points] $root_x $root_y]
+
+# The tree's root buffer only repeats the last trunk buffer, a stage of 9 ps
+# on every path, so its branches are driven from the trunk itself.
+set root_buffer [[lindex $loads 0] getInst]
+set root_net [[$root_buffer findITerm A] getNet]
+set root_output [[$root_buffer findITerm Y] getNet]
+foreach iterm [$root_output getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+}
+odb::dbInst_destroy $root_buffer
+odb::dbNet_destroy $root_output
 detailed_placement
 
 # Latencies
@@ -371,6 +384,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF*_SL DFF*_SL DLL*_SL DHL*_SL ICG*_SL}
 repair_timing -setup -setup_margin 10
 set_dont_use *_ASAP7_75t_SL
 unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+# The first pass stops at its iteration bound (RSZ-0064) with the pixel
+# inputs still short; a second one finishes them.
 repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
 
