@@ -16,9 +16,9 @@ without the tree builder's root buffer. The stage log::
   tns max 0.0
   worst slack min 0.4
 
-The project's checks on build/fbc/cts (``make check-targets`` with
-``CHECK_STAGE=cts``; the four-state run also on the RTL and the synthesized
-netlist, and the scan run on the placed netlist)::
+The project's checks on the clock-tree database, from their reports in
+build/fbc/checks (the four-state run on the RTL and the synthesized netlist,
+and the scan run on the placed netlist)::
 
   insertion_delay_clk_ps 342.2, limit 350
   skew_clk_ps 63.4, limit 80

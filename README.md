@@ -8,23 +8,25 @@ The placed block at commit a6ffd50: the SRAM columns sit on the west and east ed
 
 ## Status
 
-The block is placed and has a clock tree; it is not routed and not signed off. The figures below come from commit a6ffd50 (placement, runs/place-a6ffd50.rst), the clock-tree trial on the same netlist (runs/cts-route-trial.rst), and the testbench and sign-off's function checks at commit f8de8c3.
+The block has a clock tree; it is not routed and not signed off. The figures below come from commit a6ffd50 (placement, runs/place-a6ffd50.rst), the flow's clock-tree stage at commit 5b4179c (runs/cts-5b4179c.rst), and the testbench and sign-off's function checks at commit f8de8c3.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS, `func` | 0 ps | +8.7 ps after the clock tree; -6.0 ps at global route | runs/cts-route-trial.rst |
-| Hold at SS and FF | 0 ps | -0.7 ps after the clock tree; -19.8 ps at global route | runs/cts-route-trial.rst |
+| Setup at SS, `func` | 0 ps | +16.1 ps after the clock tree, estimated wires | runs/cts-5b4179c.rst |
+| Hold at SS and FF | 0 ps | +0.4 ps after the clock tree | runs/cts-5b4179c.rst |
 | Throughput | 64/`LANES` cycles a block | 8.0 at 8 lanes | testbench `+test=workload` |
 | Latency, read to first beat | 24 cycles | 20 | testbench `+test=workload` |
-| Cells | about 50,000 placed | 45,939 placed; 55,342 with taps and hold buffers after the tree | runs/place-a6ffd50.rst, runs/cts-route-trial.rst |
-| Starting utilization | 54% | 54.1% | runs/place-a6ffd50.rst |
-| Clock gating | 90% of flops | 98.4% | runs/cts-route-trial.rst |
-| SLVT share | 35% of cells | 3.1% | runs/cts-route-trial.rst |
-| Insertion delay, skew at SS | 350 ps, 80 ps | 354.7 ps (missed), 67.1 ps | runs/cts-route-trial.rst |
+| Cells | about 50,000 placed | 45,939 placed; 55,723 with taps and hold buffers after the tree | runs/place-a6ffd50.rst, runs/cts-5b4179c.rst |
+| Starting utilization | 54% | 54.15% | runs/cts-5b4179c.rst |
+| Clock gating | 90% of flops | 98.4% | runs/cts-5b4179c.rst |
+| SLVT share | 35% of cells | 3.2% | runs/cts-5b4179c.rst |
+| Insertion delay, skew at SS | 350 ps, 80 ps | 342.2 ps, 63.4 ps | runs/cts-5b4179c.rst |
+| No unknown control output after reset | 0 | 0 on the RTL and the synthesized netlist | runs/cts-5b4179c.rst |
+| Scan shift through 16 chains | 16 | 16, placed netlist | runs/cts-5b4179c.rst |
 | Static IR drop | 3% a rail | not yet run | |
-| Idle, quarter-load power | 15%, 40% of full load | not yet run | |
+| Idle, quarter-load power | 15%, 40% of full load | not yet run on a routed netlist | |
 
-Closed: the specification, the reference model, the RTL and its testbench (sign-off's design, bench and mutants pass; coverage 100% of lines and branches), synthesis, floorplan, power grid, scan stitching and placement with early sign-off of the constraints. Open: clock insertion 4.7 ps over its limit, detailed routing, GDS, the full sign-off run, and the project's target scripts on a routed database. Each open item stands in signoff/pending. The mutants that survive are four clock-gate enables and a reset value whose change no port can show; they are listed in the sign-off log and no test reaches them yet.
+Closed: the specification, the reference model, the RTL and its testbench (sign-off's design, bench and mutants pass; coverage 100% of lines and branches), synthesis, floorplan, power grid, scan stitching, placement with early sign-off of the constraints, and the clock tree against its insertion and skew targets. Open: detailed routing (a trial in runs/cts-route-trial.rst routed globally without overflow but did not finish detailed routing), GDS, the full sign-off run, and the project's target scripts on a routed database. The route and finish stages are written but have not completed a run. Each open item stands in signoff/pending. The mutants that survive are clock-gate enables and a reset value whose change no port can show; they are listed in the sign-off log and no test reaches them yet. The RTL is not frozen.
 
 ## Documents
 
