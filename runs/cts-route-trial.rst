@@ -57,9 +57,9 @@ Global routing had no overflow::
   worst slack min -19.83
 
 Setup at SS and hold at FF are with global-route parasitics. Detailed routing
-was started from there and stopped at the end of the session in its first
-iterations (12,210 violations at 80% of the first pass, 22 GB of memory), so
-no routed database, DRC count, GDS or sign-off run exists yet.
+was started from there. Its first pass ended with 23,205 violations after
+about 45 minutes in 22 GB, and the run was stopped in the second pass to
+free memory for the flow's own stages, so no routed database, DRC count, GDS or sign-off run exists yet.
 
 ========================= ============ ============
 Figure                    clock tree   global route
