@@ -611,7 +611,7 @@ The results are kept in the README and in the run records, not here.
      - 16 chains, shift at 100 MHz
      - project shift simulation through every chain
 
-The requirements describe quarter load as one input beat in four, which is a
+Quarter load is specified as one input beat in four, which is a
 quarter of full load at 16 lanes, where full load is one beat a cycle. At 8
 lanes full load is one beat in two, so the quarter run offers one beat every
 ``64 / LANES`` cycles (one in eight), which is a quarter of full load. One beat
