@@ -24,9 +24,9 @@ The block has a clock tree; it is not routed and not signed off. The figures bel
 | No unknown control output after reset | 0 | 0 on the RTL and the synthesized netlist | runs/cts-5b4179c.rst |
 | Scan shift through 16 chains | 16 | 16, placed netlist | runs/cts-5b4179c.rst |
 | Static IR drop | 3% a rail | not yet run | |
-| Idle, quarter-load power | 15%, 40% of full load | not yet run on a routed netlist | |
+| Idle, quarter-load power | 15%, 40% of full load | 18.6% (missed), 38.8%, on the clock-tree netlist with placement parasitics (estimate) | signoff/pending, `make check-power` |
 
-Closed: the specification, the reference model, the RTL and its testbench (sign-off's design, bench and mutants pass; coverage 100% of lines and branches), synthesis, floorplan, power grid, scan stitching, placement with early sign-off of the constraints, and the clock tree against its insertion and skew targets. Open: detailed routing (a trial in runs/cts-route-trial.rst routed globally without overflow but did not finish detailed routing), GDS, the full sign-off run, and the project's target scripts on a routed database. The route and finish stages are written but have not completed a run. Each open item stands in signoff/pending. The mutants that survive are clock-gate enables and a reset value whose change no port can show; they are listed in the sign-off log and no test reaches them yet. The RTL is not frozen.
+Closed: the specification, the reference model, the RTL and its testbench (sign-off's design, bench and mutants pass; coverage 100% of lines and branches), synthesis, floorplan, power grid, scan stitching, placement with early sign-off of the constraints, and the clock tree against its insertion and skew targets. Open: idle power (the skew pad buffers above the clock gates run while idle), detailed routing (a trial in runs/cts-route-trial.rst routed globally without overflow but did not finish detailed routing), GDS, the full sign-off run, and the project's target scripts on a routed database. The route and finish stages are written but have not completed a run. Each open item stands in signoff/pending. The mutants that survive are clock-gate enables and a reset value whose change no port can show; they are listed in the sign-off log and no test reaches them yet. The RTL is not frozen.
 
 ## Documents
 
