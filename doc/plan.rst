@@ -375,12 +375,14 @@ mirrored so that its pins, which are all on one edge on M4, face the central
 channel, and the east column (A2, B2, A3, B3) keeps its own orientation with
 its pins facing west. Rows 0 and 1 of both sets are in the west column and
 rows 2 and 3 in the east, so every read draws 512 bits from each side and the
-set multiplexer and block register sit in the channel between the pins. Each
-column is 4 x 46.8 = 187.2 um tall and 33.25 um wide. At 8 lanes that
-leaves a central channel 136.08 - 2 x 33.25 = 69.58 um wide for the input
-register, write data, block register, analyzer and encoders, and a full-width
-band of 272.16 - 187.2 = 84.96 um in the south for the error trees, decision,
-packer and output queue. A keep-out of 2.16 um on the channel side of each
+set multiplexer and block register sit in the channel between the pins. The macros
+of a column stand 0.96 um (20 M4 tracks) apart: each has a pin on the track
+at its bottom edge, which would touch the obstruction of an abutting macro.
+Each column is 4 x 46.8 + 3 x 0.96 = 190.08 um tall and 33.25 um wide. At 8
+lanes that leaves a central channel 136.08 - 2 x 33.25 = 69.58 um wide for
+the input register, write data, block register, analyzer and encoders, and a
+full-width band of 272.16 - 190.08 = 82.08 um in the south for the error
+trees, decision, packer and output queue. A keep-out of 2.16 um on the channel side of each
 column and of 1.08 um below it leaves the router room at the SRAM pins.
 
 .. list-table::

@@ -56,19 +56,23 @@ if {[llength $srams] != 8} {
 }
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+# Each macro has read_data[0] on the M4 track at its bottom edge. Abutted, that
+# pin sits on the obstruction of the macro below, a spacing fault the router
+# cannot mend, so the macros of a column stand 20 M4 tracks apart.
+set sram_gap 0.96
 foreach name $srams {
   if {![regexp {(\d+)\D+(\d+)} $name -> set_index row]} {
     error "floorplan: no set and row in SRAM name $name"
   }
   set slot [expr {2 * ($row % 2) + $set_index}]
-  set y [expr {$core_y1 - ($slot + 1) * $sram_height}]
+  set y [expr {$core_y1 - ($slot + 1) * $sram_height - $slot * $sram_gap}]
   if {$row < 2} {
     place_macro -macro_name $name -location [list $core_x0 $y] -orientation MY -exact
   } else {
     place_macro -macro_name $name -location [list [expr {$core_x1 - $sram_width}] $y] -orientation R0 -exact
   }
 }
-set column_y0 [expr {$core_y1 - 4 * $sram_height}]
+set column_y0 [expr {$core_y1 - 4 * $sram_height - 3 * $sram_gap}]
 
 # Keep-outs: a channel-side halo leaves the router room at the pin edge, and a
 # south halo separates the column from the rows below it.

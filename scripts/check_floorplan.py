@@ -12,6 +12,7 @@ ASPECT = 2.0
 SRAM_MASTER = "fakeram7_64x256"
 CHANNEL_HALO_UM = 2.0
 SOUTH_HALO_UM = 1.0
+SRAM_GAP_UM = 0.96
 ROW_MIN_UM = 14.0
 CHAINS = 16
 CHAIN_SPREAD = 2
@@ -129,7 +130,7 @@ def sram_columns(block):
         name = inst.getName()
         check(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"),
               f"SRAM {name}: placement status {inst.getPlacementStatus()}, not fixed")
-        expected_top = core.yMax() - slot * box.getDY()
+        expected_top = core.yMax() - slot * (box.getDY() + round(SRAM_GAP_UM * block.getDbUnitsPerMicron()))
         check(box.yMax() == expected_top,
               f"SRAM {name}: top at {microns(block, box.yMax()):.3f} um, slot {slot} from the north "
               f"wants {microns(block, expected_top):.3f}")
