@@ -95,7 +95,10 @@ SIGNOFF_INPUTS := $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds $(NE
   $(SYNTH_RTL) $(wildcard signoff/* constraints/*.sdc tb/* sim/* model/*.py tests/cases/*) doc/interface.rst
 .PRECIOUS: $(SIGNOFF_DIR).log
 
-signoff: $(SIGNOFF_DIR).log
+# Sign-off and the project's checks both run, whatever the other's verdict.
+signoff:
+	@status=0; $(MAKE) --no-print-directory $(SIGNOFF_DIR).log || status=1; \
+	  $(MAKE) --no-print-directory check-targets || status=1; exit $$status
 
 $(SIGNOFF_DIR).sha256: $(SIGNOFF_INPUTS) stage-inputs
 	@mkdir -p $(@D)

@@ -15,12 +15,12 @@ ci:
 	  echo "$$passed passed, $$failed failed"; \
 	  [ $$failed -eq 0 ]
 
-# Model self-checks, then the function group of sign-off on the RTL
+# Model self-checks, then sign-off's function checks on the RTL, coverage among them
 ci-function:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/model.pass $(CI_DIR)/function.pass
 	-python3 model/test_model.py > $(CI_DIR)/model.log 2>&1 && touch $(CI_DIR)/model.pass
-	-signoff run signoff/fbc.toml --only lock,design,bench,mutants -j $(THREADS) \
+	-signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(CI_DIR)/function > $(CI_DIR)/function.log 2>&1 && touch $(CI_DIR)/function.pass
 
 # Synthesis through placement with the floorplan check, the check's own

@@ -6,6 +6,17 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
+# Names
+# insert_buffer and the scan and clock scripts give some buffers and lockup
+# latches the name of the net that they drive. Verilog keeps instances and
+# nets in one name space, so those nets take a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # Views
 # The database and the DEF are written before extraction, which drops the
 # router's patches.

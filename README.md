@@ -41,10 +41,10 @@ The tools the project needs are on the machine: `signoff` (the project's sign-of
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks, sign-off's lock, design, bench and mutants on the RTL, synthesis through placement, the floorplan check and its failure on a bad input, and early sign-off of the placed database |
+| `make ci` | the test command: model self-checks, sign-off's lock, design, bench, coverage and mutants on the RTL, synthesis through placement, the floorplan check and its failure on a bad input, and early sign-off of the placed database |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | one stage each, into build/fbc/STAGE/; a stage reruns when the content of its inputs changes |
 | `make check-targets`, `make check-fails` | the project's checks of the targets that sign-off does not measure, and each check rejecting its bad input |
-| `make signoff` | the whole flow to GDS and a full `signoff run` |
+| `make signoff` | the whole flow to GDS, a full `signoff run` and the project's checks |
 | `python3 model/generate_cases.py` | regenerates the test vectors in tests/cases/ |
 
 `.ci/run` installs what is missing and calls `make ci`. Set `THREADS` to pin the thread count of the layout tools (default 4).
