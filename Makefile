@@ -18,11 +18,12 @@ include flow/ci.mk
 NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
 export DESIGN BUILD NETLIST FUNC_SDC
 
-.PHONY: all floorplan place cts route finish signoff picture ci-flow check-floorplan check-floorplan-fails stage-inputs
+.PHONY: all floorplan place cts groute route finish signoff picture ci-flow check-floorplan check-floorplan-fails stage-inputs
 all: finish
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
+groute: $(BUILD)/groute/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
 finish: $(BUILD)/final/$(DESIGN).gds
 
@@ -50,7 +51,8 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(@D)/place.log
 
 CTS_INPUTS := $(BUILD)/place/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/clock.tcl
-ROUTE_INPUTS := $(BUILD)/cts/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/route.tcl
+GROUTE_INPUTS := $(BUILD)/cts/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/global_route.tcl
+ROUTE_INPUTS := $(BUILD)/groute/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/route.tcl
 FINAL_INPUTS := $(BUILD)/route/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/finish.tcl flow/stream.py
 
 $(BUILD)/cts/inputs.sha256: $(CTS_INPUTS) stage-inputs
@@ -61,8 +63,16 @@ $(BUILD)/cts/inputs.sha256: $(CTS_INPUTS) stage-inputs
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
 	$(OPENROAD) flow/clock.tcl 2>&1 | tee $(@D)/cts.log
 
-# Routing runs on more threads than the other stages where the machine has
-# them free.
+$(BUILD)/groute/inputs.sha256: $(GROUTE_INPUTS) stage-inputs
+	@mkdir -p $(@D)
+	@sha256sum $(GROUTE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha256
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(@D)/groute.log
+
+# Detailed routing runs on more threads than the other stages where the
+# machine has them free.
 ROUTE_THREADS ?= $(THREADS)
 
 $(BUILD)/route/inputs.sha256: $(ROUTE_INPUTS) stage-inputs

@@ -1,0 +1,44 @@
+# Global route and repair on its parasitics
+
+set ::env(CORNERS) {SS FF}
+set design_input $::env(BUILD)/cts/fbc.odb
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set block [ord::get_db_block]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL}
+
+# Global route
+# Resistance-aware layer assignment puts the long clock trunk and the
+# critical nets on the upper layers. Overflow stops the run here.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50 -resistance_aware -critical_nets_percentage 5 \
+  -congestion_report_file $::env(BUILD)/groute/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# Repair on global-route parasitics
+# As after the tree: setup on LVT, then SLVT outside flops, latches and gates,
+# and hold at SS and FF in two passes with scan_en left free for the chain
+# paths.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF*_SL DFF*_SL DLL*_SL DHL*_SL ICG*_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+repair_timing -setup -setup_margin 5
+set_dont_use *_ASAP7_75t_SL
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD)/groute/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+write_db $::env(BUILD)/groute/fbc.odb
