@@ -120,12 +120,15 @@ $(SIGNOFF_DIR).log: $(SIGNOFF_DIR).sha256
 
 stage-inputs:
 
-# Layout pictures of the placed and the routed block
-picture: $(BUILD)/place/$(DESIGN).png $(BUILD)/final/$(DESIGN).png
+# Layout pictures of the placed and the routed block, and the routed block's
+# congestion map
+picture: $(BUILD)/place/$(DESIGN).png $(BUILD)/final/$(DESIGN).png $(BUILD)/final/congestion.png
 $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/place/$(DESIGN).def $@
 $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).odb flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/final/$(DESIGN).def $@
+$(BUILD)/final/congestion.png: $(BUILD)/final/$(DESIGN).odb flow/congestion_map.py
+	$(PYTHON_EXE) flow/congestion_map.py $(BUILD)/final/$(DESIGN).def $@ | tee $(@D)/congestion.txt
 
 # Checks
 # CI runs the flow through placement. It fails on a constraint that matches
