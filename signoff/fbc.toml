@@ -18,6 +18,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Benches
+# A second bench of the same top checks the power intent: every clock gate is
+# closed while the block is idle. It binds into the clock-gate cell, the one
+# structure that the RTL and the flattened mutants share.
+[[extra_bench]]
+top = "fbc_gating_tb"
+files = ["tb/fbc_gating_tb.sv"]
+plusargs = ["+seed=1"]
+
 # Macros
 [[macro]]
 name = "fakeram7_64x256"
