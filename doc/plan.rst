@@ -475,7 +475,7 @@ clock pin of the farthest SRAM, whose pin sits at the north end of its west
 edge. A trunk runs east on M6 along the south edge to the channel, 68 um, and
 then north up the middle of the channel on M7 for about 256 um to a branch
 point at the height of the northern SRAMs. On the 16-lane outline these were
-400, 72 and 272 um. Trunk buffers are strong ones (``BUFx12f``) from an
+400, 72 and 272 um. Trunk buffers are strong ones (``BUFx16f``, SLVT) from an
 explicit clock-buffer list, where SLVT is allowed. The flops stay LVT. The
 clock gates sit beside their registers at the ends of the branches, and the
 SRAM clock pins hang on the branches of the registers they serve (the write
@@ -547,11 +547,16 @@ On M7 the tree leaves at least 63 ps of the 350 ps limit for detours,
 congestion and the tree builder's own choices, twice what M5 would leave.
 Without repeaters an M5 leg of 272 um comes to about 417 ps, and the 16 um
 less at 8 lanes takes only about 18 ps of wire delay off that. The budget
-allows one buffer level below each clock gate, which is why the RTL splits
-wide registers into groups of about 128 flops, each behind its own gate,
-rather than hanging a deeper tree below one gate. The registers in the south
+was planned for one buffer level below each clock gate, which is why the RTL
+splits wide registers into groups of about 128 flops, each behind its own
+gate; the tree builder puts two to four levels there, and the insertion
+still meets its limit. The registers in the south
 band tap the trunk near its foot and would be clocked about 120 ps before the
 northern ones, so their branches are padded to bring the skew within 80 ps.
+The padding sits below the clock gates, between each gate and its own
+buffers or registers, so that it stops with the gate while the block is
+idle. Only the padding of the ungated registers and of the SRAMs runs all
+the time.
 Insertion and skew are measured at SS on the clock-tree database by the
 project's script, and again by sign-off on the final layout.
 

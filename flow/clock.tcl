@@ -190,11 +190,38 @@ report_latencies cfg_clk "clock tree"
 # Balance
 # Every branch that is early as a whole is delayed at its root by a chain of
 # buffers, from the top of the tree down, until the registers of each clock
-# lie within the window below the latest one. The buffers are of the tree's
-# own kind, so the branches stay balanced at the fast corner too.
-set pad_buffer BUFx12f_ASAP7_75t_SL
+# lie within the window below the latest one. A chain never drives a clock
+# gate, directly or through tree buffers, so that it stops with the gate
+# while the block is idle. The gate's own clock then arrives earlier and its
+# enable has that much less time, which the setup repair below treats like
+# any other path. The chains are light SLVT buffers, which keep the balance
+# at the fast corner, with the strong one last where it drives many
+# registers.
+set pad_buffer BUFx4f_ASAP7_75t_SL
+set strong_pad_buffer BUFx12f_ASAP7_75t_SL
+set strong_pad_pins 8
+unset_dont_use $pad_buffer
 set pad_delay 18.0
 set skew_window 30.0
+
+proc feeds_gate {inst} {
+  global gate_feeds
+  set name [$inst getName]
+  if {[info exists gate_feeds($name)]} {
+    return $gate_feeds($name)
+  }
+  set master [[$inst getMaster] getName]
+  set gate_feeds($name) [string match ICG* $master]
+  if {[string match BUF* $master]} {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [feeds_gate [$iterm getInst]]} {
+        set gate_feeds($name) 1
+        break
+      }
+    }
+  }
+  return $gate_feeds($name)
+}
 
 proc latency_span {inst latencies} {
   global spans
@@ -223,7 +250,7 @@ proc latency_span {inst latencies} {
 }
 
 proc pad_pins {iterms low high target} {
-  global pad_buffer pad_delay skew_window
+  global pad_buffer strong_pad_buffer strong_pad_pins pad_delay skew_window
   set count [expr {int(round(($target - $skew_window / 4 - $high) / $pad_delay))}]
   if {$high - $low > $skew_window / 2 || $count <= 0} {
     return 0
@@ -238,7 +265,8 @@ proc pad_pins {iterms low high target} {
     set y [expr {$y + double($load_y) / $dbu / [llength $iterms]}]
     lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
-  insert_buffer -buffer_cell $pad_buffer -load_pins $pins -location [list $x $y] \
+  set last_buffer [expr {[llength $pins] > $strong_pad_pins ? $strong_pad_buffer : $pad_buffer}]
+  insert_buffer -buffer_cell $last_buffer -load_pins $pins -location [list $x $y] \
     -buffer_name clock_pad -net_name clock_pad
   set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
   set input [sta::find_pin "[$buffer getName]/A"]
@@ -270,7 +298,10 @@ proc pad_branches {net latencies target} {
       set high [expr {max($high, $load_high)}]
       continue
     }
-    set count [pad_pins [list $iterm] $load_low $load_high $target]
+    set count 0
+    if {![feeds_gate $inst]} {
+      set count [pad_pins [list $iterm] $load_low $load_high $target]
+    }
     if {$count == 0} {
       set count [pad_branches [[clock_output $inst] getNet] $latencies $target]
     }
@@ -304,9 +335,11 @@ foreach {clock start} [list clk $root_net cfg_clk [[$block findBTerm cfg_clk] ge
 # SRAM clock pins on the register tree
 # Each SRAM gets its own buffer beside its clock pin, fed from the branch that
 # clocks the nearest write data or block register gate, and padded to a
-# latency 55 ps ahead of the latest register. The lead lets the SRAM inputs
-# keep their 50 ps hold with few buffers and gives the read data the time,
-# while the skew over all clock pins stays within its 80 ps.
+# latency 55 ps ahead of the latest register. A light buffer beside the gate
+# drives the long wire to the SRAM, since that branch also clocks some of the
+# latest registers. The lead lets the SRAM inputs keep their 50 ps hold with
+# few buffers and gives the read data the time, while the skew over all clock
+# pins stays within its 80 ps.
 set sram_lead 55.0
 set gates {}
 foreach inst [$block getInsts] {
@@ -316,6 +349,7 @@ foreach inst [$block getInsts] {
   }
 }
 set sram_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set tap_buffer [[ord::get_db] findMaster $pad_buffer]
 set sram_buffers {}
 set index 0
 foreach pin $sram_pins {
@@ -332,10 +366,17 @@ foreach pin $sram_pins {
       set nearest $gate
     }
   }
+  set tap [odb::dbInst_create $block $tap_buffer sram_tap_$index]
+  set tap_net [odb::dbNet_create $block sram_tap_$index]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect [[$nearest findITerm CLK] getNet]
+  [$tap findITerm Y] connect $tap_net
+  $tap setLocation {*}[$nearest getLocation]
+  $tap setPlacementStatus PLACED
   set buffer [odb::dbInst_create $block $sram_buffer sram_clock_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm CLK] getNet]
+  [$buffer findITerm A] connect $tap_net
   [$buffer findITerm Y] connect $net
   $pin connect $net
   $buffer setLocation $pin_x [expr {$pin_y - [$sram_buffer getHeight]}]
@@ -377,7 +418,7 @@ foreach pin $sram_pins {
 # Setup at SS on LVT, then SLVT outside flops, latches and gates. Hold at SS
 # and FF with margin, also on the scan paths: scan_en is left free here so
 # that shift's short chain paths get their buffers.
-set_dont_use $clock_buffers
+set_dont_use *_ASAP7_75t_SL
 repair_timing -setup -setup_margin 10
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF*_SL DFF*_SL DLL*_SL DHL*_SL ICG*_SL}
