@@ -18,13 +18,14 @@ include flow/ci.mk
 NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
 export DESIGN BUILD NETLIST FUNC_SDC
 
-.PHONY: all floorplan place cts groute route finish signoff picture ci-flow check-floorplan check-floorplan-fails stage-inputs
-all: finish
+.PHONY: all floorplan place cts groute route eco finish views signoff picture ci-flow check-floorplan check-floorplan-fails stage-inputs
+all: finish views
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
 groute: $(BUILD)/groute/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
+eco: $(BUILD)/eco/$(DESIGN).odb
 finish: $(BUILD)/final/$(DESIGN).gds
 
 # Stages
@@ -53,7 +54,8 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
 CTS_INPUTS := $(BUILD)/place/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/clock.tcl
 GROUTE_INPUTS := $(BUILD)/cts/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/global_route.tcl
 ROUTE_INPUTS := $(BUILD)/groute/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/route.tcl
-FINAL_INPUTS := $(BUILD)/route/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/finish.tcl flow/stream.py
+ECO_INPUTS := $(BUILD)/route/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/extract.tcl flow/eco.tcl
+FINAL_INPUTS := $(BUILD)/eco/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/finish.tcl flow/stream.py
 
 $(BUILD)/cts/inputs.sha256: $(CTS_INPUTS) stage-inputs
 	@mkdir -p $(@D)
@@ -83,6 +85,16 @@ $(BUILD)/route/inputs.sha256: $(ROUTE_INPUTS) stage-inputs
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/route.tcl 2>&1 | tee $(@D)/route.log
 
+# Timing ECO on the routed database, from its own extraction
+$(BUILD)/eco/inputs.sha256: $(ECO_INPUTS) stage-inputs
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
+	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(@D)/extract.log
+	openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+
 # The final database, DEF, netlist and parasitics, then the GDS
 $(BUILD)/final/inputs.sha256: $(FINAL_INPUTS) stage-inputs
 	@mkdir -p $(@D)
@@ -95,6 +107,14 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
 	klayout -b -r flow/stream.py -rd definition=$(BUILD)/final/$(DESIGN).def -rd output=$@ \
 	  2>&1 | tee $(@D)/stream.log
+
+# Hand-off views beside the final database, netlist, parasitics and GDS: the
+# abstract, the constraints and a timing model at each corner
+VIEW_CORNERS := SS TT FF
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
 
 # Sign-off
 # The run empties its folder first, so its stamp and log stand beside it. The

@@ -1,7 +1,7 @@
 # Final database, DEF, netlist and parasitics, with the reports at SS and FF
 
 set ::env(CORNERS) {SS FF}
-set design_input $::env(BUILD)/route/fbc.odb
+set design_input $::env(BUILD)/eco/fbc.odb
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)

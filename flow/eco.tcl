@@ -1,0 +1,130 @@
+# Timing ECO on the routed database: port buffers, slew, hold and setup repair
+# on extracted parasitics, legalization, and routing of the nets that changed
+
+set ::env(CORNERS) {SS FF}
+set design_input $::env(BUILD)/route/fbc.odb
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach corner $corners {
+  read_spef -corner $corner $::env(BUILD)/eco/route.spef
+}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+unset_case_analysis [get_ports scan_en]
+report_worst_slack -min -digits 1
+set_case_analysis 0 [get_ports scan_en]
+
+# Nets and places before the repair
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+set places_before {}
+foreach inst [$block getInsts] {
+  dict set places_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL}
+
+# Port buffers
+# Each input drives only buffers or inverters, and each output is driven by
+# one, so that the neighbor sees a known load or drive. The ports that
+# synthesis and repair left on logic or flops get a buffer here, beside the
+# pin.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    set facing [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+    if {$facing && ![string match BUF* $master] && ![string match INV* $master]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$net getName] -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_buffer
+  incr port_buffers
+}
+puts "eco: $port_buffers port buffers"
+
+# Repair
+# As in the routing stage, with the extracted wires standing in for the
+# estimate until the changed nets are routed again. Extracted wires slow the
+# edges on a few long nets past the Liberty limit, hence the margins.
+repair_design -slew_margin 20 -cap_margin 20
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF*_SL DFF*_SL DLL*_SL DHL*_SL ICG*_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+repair_timing -setup -setup_margin 0
+set_dont_use *_ASAP7_75t_SL
+detailed_placement
+
+# Wires of every net whose pins changed or whose cells moved go, so that the
+# router draws them again; the rest keep theirs.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places_before $name] ||
+      [dict get $places_before $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    dict set moved $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: [dict size $moved] cells placed anew, wires of $rerouted nets removed"
+global_route -end_incremental
+
+# Detailed route and fill
+detailed_route -output_drc $::env(BUILD)/eco/drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "eco: nets left unrouted"
+}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+
+write_db $::env(BUILD)/eco/fbc.odb
