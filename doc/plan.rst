@@ -560,6 +560,40 @@ the time.
 Insertion and skew are measured at SS on the clock-tree database by the
 project's script, and again by sign-off on the final layout.
 
+Routing and closure
+-------------------
+
+Signals route on M2 to M7 and the supplies own M8 and M9. Each stage saves
+its database and reruns only when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Stage
+     - Work
+   * - groute
+     - global route with resistance-aware layer assignment, then slew,
+       setup and hold repair on its parasitics at SS and FF, with
+       ``scan_en`` left free so that the chains get their hold buffers
+   * - route
+     - detailed route, then plain fillers of each threshold voltage
+   * - eco
+     - extraction of the routed block, then a buffer at each port that
+       meets logic or a flop, slew repair with 20% margin, hold repair
+       with 5 ps margin and setup repair, all on the extracted wires; the
+       nets whose pins changed or whose cells moved lose their wires and
+       are routed again
+   * - finish
+     - the final database, DEF, netlist with distinct instance and net
+       names, SPEF, GDS, and the reports at SS and FF
+   * - views
+     - the hand-off views: abstract LEF, SDC, and a Liberty model at SS,
+       TT and FF, each corner in a session of its own
+
+The kit's LEFs carry no antenna rules, so there is no antenna repair;
+sign-off's antenna check runs on the final layout.
+
 Hierarchy
 ---------
 
