@@ -1,8 +1,10 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is at SS in ``func``;
-area is standard cells and SRAMs.
+One row for each run that decided something. Setup slack is at SS in
+``func``, hold the worst of SS and FF; routed rows are sign-off's figures,
+the others the flow's. DRC counts the router's markers. Area is standard
+cells and SRAMs.
 
 ======== ========== ========== ======== ======== ========= ===== =========== ===========================
 Commit   Stage      WNS (ps)   TNS (ps) Hold(ps) Overflow  DRC   Area (um2)  Record
@@ -12,4 +14,8 @@ a6ffd50  placement  +20.6      0        not run  not run   --    20,388      pla
 2efb9f5  clock tree +8.7       0        -0.7     --        --    --          cts-route-trial.rst
 2efb9f5  global rt  -6.0       -11.3    -19.8    0         --    --          cts-route-trial.rst
 5b4179c  clock tree +16.1      0        +0.4     --        --    --          cts-5b4179c.rst
+68548e0  global rt  -12.9      -109.7   -6.2     0         --    --          route-68548e0.rst
+68548e0  routed     +34.1      0        -8.6     0         6     21,632      route-68548e0.rst
+86af839  placement  +34.6      0        not run  not run   --    --          cts-cf9f958.rst
+cf9f958  clock tree +12.9      0        +1.7     --        --    --          cts-cf9f958.rst
 ======== ========== ========== ======== ======== ========= ===== =========== ===========================
