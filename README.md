@@ -2,31 +2,32 @@
 
 Saltpeter-FBC (`fbc`) is a fixed-ratio 2:1 compressor for HDR frame buffers on a display writeback path. It takes 32x32-pixel tiles of RGBA half-float pixels on a 256-bit stream, codes each 4x4 block as one 512-bit word in the best of four modes, and sends the words on a 128-bit stream toward LPDDR5X. It is one flat ASAP7 block at 1066.67 MHz with eight `fakeram7_64x256` SRAMs and a 200 MHz register port.
 
-<img src="runs/place-a6ffd50.png" width="180" alt="placed fbc">
+<img src="runs/route-68548e0.png" width="180" alt="routed fbc">
 
-The placed block at commit a6ffd50: the SRAM columns sit on the west and east edges, the logic in the channel between them and in the south band.
+The first routed block (runs/route-68548e0.rst): the SRAM columns sit on the west and east edges, the logic in the channel between them and in the south band; M4 wiring shows in purple, the M9 supply straps in orange.
 
 ## Status
 
-The block has a clock tree; it is not routed and not signed off. The figures below come from commit a6ffd50 (placement, runs/place-a6ffd50.rst), the flow's clock-tree stage at commit 5b4179c (runs/cts-5b4179c.rst), and the testbench and sign-off's function checks at commit f8de8c3.
+The block is routed and has been through a full sign-off run once; it is not signed off. The table's figures come from the first routed block (commit 68548e0's routing of the clock tree of commit 5b4179c, sign-off at commit 6ecc0cb, runs/route-68548e0.rst), the clock-tree stage of commit cf9f958 (runs/cts-cf9f958.rst) and the function checks at commit d71b717.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS, `func` | 0 ps | +16.1 ps after the clock tree, estimated wires | runs/cts-5b4179c.rst |
-| Hold at SS and FF | 0 ps | +0.4 ps after the clock tree | runs/cts-5b4179c.rst |
-| Throughput | 64/`LANES` cycles a block | 8.0 at 8 lanes | testbench `+test=workload` |
-| Latency, read to first beat | 24 cycles | 20 | testbench `+test=workload` |
-| Cells | about 50,000 placed | 45,939 placed; 55,723 with taps and hold buffers after the tree | runs/place-a6ffd50.rst, runs/cts-5b4179c.rst |
+| Setup at SS, `func` | 0 ps | +34.1 ps, routed, sign-off | runs/route-68548e0.rst |
+| Hold at SS and FF | 0 ps | -8.6 ps at FF, routed, before the timing ECO (missed) | runs/route-68548e0.rst |
+| Throughput | 64/`LANES` cycles a block | 8.0 at 8 lanes | sign-off goals, workload run |
+| Latency, read to first beat | 24 cycles | 20 | sign-off goals, workload run |
+| Cells | about 50,000 placed | 43,378 logic cells; 56,576 placed with taps, clock tree and hold buffers | runs/route-68548e0.rst |
 | Starting utilization | 54% | 54.15% | runs/cts-5b4179c.rst |
 | Clock gating | 90% of flops | 98.4% | runs/cts-5b4179c.rst |
 | SLVT share | 35% of cells | 3.2% | runs/cts-5b4179c.rst |
-| Insertion delay, skew at SS | 350 ps, 80 ps | 342.2 ps, 63.4 ps | runs/cts-5b4179c.rst |
+| Insertion delay, skew at SS | 350 ps, 80 ps | 286.1 ps, 37.1 ps, routed, sign-off | runs/route-68548e0.rst |
 | No unknown control output after reset | 0 | 0 on the RTL and the synthesized netlist | runs/cts-5b4179c.rst |
 | Scan shift through 16 chains | 16 | 16, placed netlist | runs/cts-5b4179c.rst |
-| Static IR drop | 3% a rail | not yet run | |
-| Idle, quarter-load power | 15%, 40% of full load | 18.6% (missed), 38.8%, on the clock-tree netlist with placement parasitics (estimate) | signoff/pending, `make check-power` |
+| Static IR drop | 3% a rail | 1.44%, routed, sign-off | runs/route-68548e0.rst |
+| Idle, quarter-load power | 15%, 40% of full load | 10.0%, 32.3% at the clock-tree stage with placement parasitics (estimate) | runs/cts-cf9f958.rst |
+| DRC, LVS | no marker beyond a stock block's | 0, clean | runs/route-68548e0.rst |
 
-Closed: the specification, the reference model, the RTL and its testbench (sign-off's design, bench and mutants pass; coverage 100% of lines and branches), synthesis, floorplan, power grid, scan stitching, placement with early sign-off of the constraints, and the clock tree against its insertion and skew targets. Open: idle power (the skew pad buffers above the clock gates run while idle), detailed routing (a trial in runs/cts-route-trial.rst routed globally without overflow but did not finish detailed routing), GDS, the full sign-off run, and the project's target scripts on a routed database. The route and finish stages are written but have not completed a run. Each open item stands in signoff/pending. The mutants that survive are clock-gate enables and a reset value whose change no port can show; they are listed in the sign-off log and no test reaches them yet. The RTL is not frozen.
+Closed: the specification, the reference model, the RTL and its testbenches (sign-off's design, bench, coverage and mutants pass; coverage 100% of lines and branches), synthesis, floorplan, power grid, scan stitching, placement, the clock tree, routing to GDS with DRC, LVS and IR drop clean. Open, each in signoff/pending: six SRAM spacing faults in the first routed block (the floorplan of commit 86af839 separates the macros), hold and port-buffer and slew findings that the timing ECO stage answers, sign-off's `rtl` comparison of the netlist with the RTL, and the project's target scripts on a routed database. One mutant survives: the register port's resend flag reset to 1 re-announces the mask the core already holds, which no port or register can show. The RTL is not frozen.
 
 ## Documents
 
