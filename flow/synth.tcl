@@ -30,15 +30,23 @@ hierarchy -check -top $top
 
 yosys proc -latches error
 
+# Slang reads an unpacked array that is written element by element (the
+# encoders' stage_valid and stage_step) as a memory. Mapped here, before any
+# optimization, its flops are named by element as in the RTL and get the keep
+# below.
+memory_collect
+memory_map
+
 # A flop's output net has a name in every module it passes through. Marking the
 # one in the module that assigns it makes that name win after flattening.
 setattr -set register_output 1 {t:$*dff*} {%co:+[Q]} w:* %i
 flatten
 
-# Registers that the RTL replicates on purpose carry a keep attribute. One on
-# the variable is moved to its flops, or the copies would be merged back into
-# one flop with the whole fanout.
-setattr -set keep 1 a:keep w:* %i {%ci1:+[Q]} {t:$*dff*} %i
+# Every flop is kept, so that registers with the same next state are not
+# merged into one flop. The RTL replicates some of them on purpose to split
+# their fanout, and the comparison with the RTL at sign-off pairs each register
+# with a flop of its own name.
+setattr -set keep 1 {t:$*dff*}
 
 # Generic synthesis. Adder chains become carry-save trees here. The kit's
 # full- and half-adder cells are left out, since mapped through them large
