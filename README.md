@@ -27,7 +27,11 @@ The block is routed and has been through a full sign-off run once; it is not sig
 | Idle, quarter-load power | 15%, 40% of full load | 10.0%, 32.3% at the clock-tree stage with placement parasitics (estimate) | runs/cts-cf9f958.rst |
 | DRC, LVS | no marker beyond a stock block's | 0, clean | runs/route-68548e0.rst |
 
-Closed: the specification, the reference model, the RTL and its testbenches (sign-off's design, bench, coverage and mutants pass; coverage 100% of lines and branches), synthesis, floorplan, power grid, scan stitching, placement, the clock tree, routing to GDS with DRC, LVS and IR drop clean. Open, each in signoff/pending: six SRAM spacing faults in the first routed block (the floorplan of commit 86af839 separates the macros), hold and port-buffer and slew findings that the timing ECO stage answers, sign-off's `rtl` comparison of the netlist with the RTL, and the project's target scripts on a routed database. One mutant survives: the register port's resend flag reset to 1 re-announces the mask the core already holds, which no port or register can show. The RTL is not frozen.
+Closed: the specification, the reference model, the RTL and its testbenches (sign-off's design, bench, coverage and mutants pass; coverage 100% of lines and branches), synthesis, floorplan, power grid, scan stitching, placement, the clock tree, routing to GDS with DRC, LVS and IR drop clean. Open, each in signoff/pending: six SRAM spacing faults in the first routed block (the floorplan of commit 86af839 separates the macros), hold and port-buffer and slew findings that the timing ECO stage answers, sign-off's `rtl` comparison of the netlist with the RTL, and the project's target scripts on a routed database. One mutant survives: the register port's resend flag reset to 1 re-announces the mask the core already holds, which no port or register can show.
+
+## RTL freeze
+
+The RTL (rtl/ and design.json) is frozen at commit 31429ec, its last change; every routed block and sign-off run above comes from it. The routed runs called for no RTL change. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Documents
 
