@@ -66,3 +66,51 @@ From finish.tcl on the routed database, SS and FF together, extracted::
   worst slack max 6.5
   tns max 0.0
   worst slack min -15.4
+
+Sign-off
+--------
+
+``signoff run signoff/fbc.toml --record`` at commit bbdb549 on this layout
+ended SIGNOFF FAIL, 22 checks passed, among them drc (0 markers outside the
+15 rules that stock blocks break), lvs, routing (0 router violations), ir
+(1.46%), placement, grid, power (90.4 mW with 5 mW a SRAM), crossings,
+equiv, gatesim, bench, coverage, mutants, corners and clocks. Its figures
+are in runs/signoff.csv.
+
+==================================== ==========================================
+Figure                               sign-off
+==================================== ==========================================
+setup WNS, func SS (ps)              +5.3
+hold WNS (ps)                        -15.5 at FF, 58 endpoints; -14.4 at SS, 2
+clock latency, clk SS (ps)           287.5
+skew, clk SS (ps)                    36.3
+clock slew (ps)                      47.4
+IR drop                              1.46%
+==================================== ==========================================
+
+============ ==============================================================
+Check        Finding
+============ ==============================================================
+slack        the hold misses above, chain paths from scan_in ports into
+             scan inputs, in func and shift
+electrical   51 ports meet logic or a flop with no buffer
+rtl          2,120 registers unpaired, from register merges in synthesis
+constrained  in shift the reset ports had their hold cut with no bound
+exceptions   the shift exceptions on the crossings' data pins matched no
+             path
+============ ==============================================================
+
+The routing row of signoff/pending had nothing left under it, and the
+record row went with the recorded run. The project's checks on this layout
+(build/fbc/checks, run by hand with the Makefile's commands, since make would
+have rebuilt the stages from the newer synthesis script)::
+
+  slvt_share_pct 3.35 of 57722 cells, limit 35
+  gated_flops_pct 98.39 of 11897 flops, limit at least 90
+  utilization_pct 54.15, target 54 within 1
+  insertion_delay_clk_ps 328.8, limit 350      (final, extracted)
+  skew_clk_ps 67.0, limit 80                   (final, extracted)
+  chains_shifting 16 of 16, limit 16           (final netlist)
+  unknown_control_samples 0, limit 0           (RTL, synthesized and final netlist)
+  idle_power_pct 9.7 of full load, limit 15    (final netlist and SPEF, TT)
+  quarter_power_pct 32.0 of full load, limit 40

@@ -19,5 +19,5 @@ a6ffd50  placement  +20.6      0        not run  not run   --    20,388      pla
 86af839  placement  +34.6      0        not run  not run   --    --          cts-cf9f958.rst
 cf9f958  clock tree +12.9      0        +1.7     --        --    --          cts-cf9f958.rst
 43a7f32  global rt  +1.7       0        -7.9     0         --    --          route-cf9f958.rst
-43a7f32  routed     +6.5       0        -15.4    0         0     21,782      route-cf9f958.rst
+43a7f32  routed     +5.3       0        -15.5    0         0     21,681      route-cf9f958.rst
 ======== ========== ========== ======== ======== ========= ===== =========== ===========================

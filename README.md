@@ -12,8 +12,8 @@ The block is routed to GDS and has been through full sign-off runs; it is not si
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS, `func` | 0 ps | +6.5 ps, flow's extraction (sign-off figure in runs/route-cf9f958.rst) | runs/route-cf9f958.rst |
-| Hold at SS and FF | 0 ps | -15.4 ps, flow's extraction (missed; the timing ECO did not complete) | runs/route-cf9f958.rst |
+| Setup at SS, `func` | 0 ps | +5.3 ps, sign-off | runs/route-cf9f958.rst |
+| Hold at SS and FF | 0 ps | -15.5 ps at FF, sign-off (missed; the timing ECO did not complete) | runs/route-cf9f958.rst |
 | Throughput | 64/`LANES` cycles a block | 8.0 at 8 lanes | sign-off goals, workload run |
 | Latency, read to first beat | 24 cycles | 20 | sign-off goals, workload run |
 | Cells | about 50,000 placed | 43,378 logic cells; 57,722 placed with taps, clock tree and hold buffers | `make check-slvt`, runs/route-cf9f958.rst |
@@ -24,10 +24,10 @@ The block is routed to GDS and has been through full sign-off runs; it is not si
 | No unknown control output after reset | 0 | 0 on the RTL, the synthesized and the final netlist | `make check-four-state` |
 | Scan shift through 16 chains | 16 | 16 on the final netlist | `make check-scan` |
 | Idle, quarter-load power | 15%, 40% of full load | 9.7%, 32.0% (26.4 mW full load), final netlist and SPEF at TT | `make check-power` |
-| Static IR drop | 3% a rail | passes, sign-off ir | runs/route-cf9f958.rst |
+| Static IR drop | 3% a rail | 1.46%, sign-off | runs/route-cf9f958.rst |
 | DRC, LVS | no marker beyond a stock block's | 0, clean | runs/route-cf9f958.rst |
 
-Closed: the specification, the reference model, the RTL and its testbenches (sign-off's design, bench, coverage and mutants pass; coverage 100% of lines and branches), synthesis, floorplan, power grid, scan stitching, placement, the clock tree, detailed routing without a violation, GDS with DRC, LVS and IR drop clean, and every project check on the routed block. Open, each in signoff/pending: hold in `func` and the port buffers and slew that the timing ECO stage is for (its incremental route stopped on a pin without access), and sign-off's `rtl` comparison, which needs a block routed from the synthesis of commit 8a01003. One mutant survives: the register port's resend flag reset to 1 re-announces the mask the core already holds, which no port or register can show.
+Closed: the specification, the reference model, the RTL and its testbenches (sign-off's design, bench, coverage and mutants pass; coverage 100% of lines and branches), synthesis, floorplan, power grid, scan stitching, placement, the clock tree, detailed routing without a violation, GDS with DRC, LVS and IR drop clean, and every project check on the routed block. Open, each in signoff/pending: hold on the chain paths from scan_in and the port buffers that the timing ECO stage is for, the shift constraints' reset bound and dead exceptions (changed, not yet judged on a full run), (its incremental route stopped on a pin without access), and sign-off's `rtl` comparison, which needs a block routed from the synthesis of commit 8a01003. One mutant survives: the register port's resend flag reset to 1 re-announces the mask the core already holds, which no port or register can show.
 
 ## RTL freeze
 
