@@ -55,15 +55,8 @@ set_output_delay {*}$register -min 0 $register_outputs
 
 # Resets
 # As in func: each reset is released through two-flop synchronizers, and no
-# hold or removal check applies to its asynchronous assertion.
+# hold or removal check applies to its asynchronous assertion. One shift
+# period bounds the way from each pin to its synchronizers.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
-# Crossings
-# scan_en selects every scan flop's chain input, so no data pin captures in
-# shift. The paths between the two clocks that end on a data pin are the
-# functional crossings, timed in func; only their hold would be checked here,
-# against a skew between the trees that shift does not use. The chains cross
-# through their lockup latches, which stay timed.
-set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == D"]
-set_false_path -hold -from [get_clocks clk] -through $scan_data_pins -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks cfg_clk] -through $scan_data_pins -to [get_clocks clk]
