@@ -114,3 +114,7 @@ have rebuilt the stages from the newer synthesis script)::
   unknown_control_samples 0, limit 0           (RTL, synthesized and final netlist)
   idle_power_pct 9.7 of full load, limit 15    (final netlist and SPEF, TT)
   quarter_power_pct 32.0 of full load, limit 40
+
+With the shift constraints of commit 0a31757, ``signoff run --only
+constrained,exceptions,sdc`` on the same layout passed all three
+(19 of 19, 3 of 3, 21 of 21 items).
