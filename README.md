@@ -27,7 +27,7 @@ The block is routed to GDS and has been through full sign-off runs; it is not si
 | Static IR drop | 3% a rail | 1.46%, sign-off | runs/route-cf9f958.rst |
 | DRC, LVS | no marker beyond a stock block's | 0, clean | runs/route-cf9f958.rst |
 
-Closed: the specification, the reference model, the RTL and its testbenches (sign-off's design, bench, coverage and mutants pass; coverage 100% of lines and branches), synthesis, floorplan, power grid, scan stitching, placement, the clock tree, detailed routing without a violation, GDS with DRC, LVS and IR drop clean, and every project check on the routed block. Open, each in signoff/pending: hold on the chain paths from scan_in and the port buffers that the timing ECO stage is for, (its incremental route stopped on a pin without access), and sign-off's `rtl` comparison, which needs a block routed from the synthesis of commit 8a01003. One mutant survives: the register port's resend flag reset to 1 re-announces the mask the core already holds, which no port or register can show.
+Closed: the specification, the reference model, the RTL and its testbenches (sign-off's design, bench, coverage and mutants pass; coverage 100% of lines and branches), synthesis, floorplan, power grid, scan stitching, placement, the clock tree, detailed routing without a violation, GDS with DRC, LVS and IR drop clean, and every project check on the routed block. Open, each in signoff/pending: hold on the chain paths from scan_in and the port buffers that the timing ECO stage is for (its incremental route stopped on a pin without access), and sign-off's `rtl` comparison, which needs a block routed from the synthesis of commit 8a01003. One mutant survives: the register port's resend flag reset to 1 re-announces the mask the core already holds, which no port or register can show.
 
 ## RTL freeze
 
