@@ -29,8 +29,10 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 set places_before {}
+set masters_before {}
 foreach inst [$block getInsts] {
   dict set places_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
 remove_fillers
@@ -82,16 +84,69 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF*_SL DFF*_SL DLL*_SL DHL*_SL ICG*_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 repair_timing -setup -setup_margin 0
 set_dont_use *_ASAP7_75t_SL
+
+# Only new and resized cells are legalized; the others are locked meanwhile,
+# so that the routed neighborhood stays as it was.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Wires of every net whose pins changed or whose cells moved go, so that the
-# router draws them again; the rest keep theirs.
+# router draws them again; the rest keep theirs. The router also finds no
+# access to pins of untouched cells beside a new one (DRT-1231), so the nets
+# of the cells that touch a placed cell go as well.
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $places_before $name] ||
-      [dict get $places_before $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      [dict get $places_before $name] ne [list {*}[$inst getLocation] [$inst getOrient]] ||
+      [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
     dict set moved $name 1
+  }
+}
+set near 0
+set bin [expr {10 * $dbu}]
+set bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+    for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+      dict lappend bins $i,$j $inst
+    }
+  }
+}
+set neighbors {}
+foreach name [dict keys $moved] {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {[$box xMin] - $near}]
+  set y0 [expr {[$box yMin] - $near}]
+  set x1 [expr {[$box xMax] + $near}]
+  set y1 [expr {[$box yMax] + $near}]
+  for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+    for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+      if {![dict exists $bins $i,$j]} {
+        continue
+      }
+      foreach inst [dict get $bins $i,$j] {
+        set other [$inst getBBox]
+        if {[$other xMax] >= $x0 && [$other xMin] <= $x1 && [$other yMax] >= $y0 && [$other yMin] <= $y1} {
+          dict set neighbors [$inst getName] 1
+        }
+      }
+    }
   }
 }
 set rerouted 0
@@ -103,7 +158,7 @@ foreach net [$block getNets] {
   set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
   if {!$changed} {
     foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
+      if {[dict exists $neighbors [[$iterm getInst] getName]]} {
         set changed 1
         break
       }
@@ -118,7 +173,25 @@ puts "eco: [dict size $moved] cells placed anew, wires of $rerouted nets removed
 global_route -end_incremental
 
 # Detailed route and fill
-detailed_route -output_drc $::env(BUILD)/eco/drc.rpt -verbose 1
+# Should the router still find a pin without access, that cell's nets go too
+# and the route starts again.
+set attempts 0
+while {$rerouted > 0} {
+  if {![catch {detailed_route -output_drc $::env(BUILD)/eco/drc.rpt -verbose 1} message]} {
+    break
+  }
+  if {[incr attempts] >= 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> name]} {
+    error $message
+  }
+  set name [string map {\\ {}} $name]
+  puts "eco: no access to a pin of $name, its nets are routed again"
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
 }

@@ -30,10 +30,19 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF*_SL DFF*_SL DLL*_SL DHL*_SL ICG*_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 repair_timing -setup -setup_margin 5
 set_dont_use *_ASAP7_75t_SL
+# A chain input has no common clock path to credit: it sees the whole skew
+# between the reference register and its first flop, which moved by 17 ps
+# from global route to sign-off on an earlier layout. The chain inputs get
+# 20 ps more hold margin here, by an earlier minimum input delay. The other
+# core inputs keep the plain margin, since out_ready and the pixel stream
+# have no setup slack to give to hold buffers.
+set chain_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival clk] -min -20 $chain_inputs
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
 repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 $chain_inputs
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/groute/congestion_repair.rpt
 estimate_parasitics -global_routing
