@@ -572,18 +572,25 @@ its database and reruns only when the content of its inputs changes.
 
    * - Stage
      - Work
+   * - place
+     - global placement, scan stitching, a buffer beside each port that
+       meets logic or a flop, slew and setup repair, legalization
    * - groute
      - global route with resistance-aware layer assignment, then slew,
        setup and hold repair on its parasitics at SS and FF, with
-       ``scan_en`` left free so that the chains get their hold buffers
+       ``scan_en`` left free so that the chains get their hold buffers;
+       the chain inputs ``scan_in`` get 20 ps more hold margin, since
+       their first flops see the whole skew to the reference register
    * - route
      - detailed route, then plain fillers of each threshold voltage
    * - eco
      - extraction of the routed block, then a buffer at each port that
-       meets logic or a flop, slew repair with 20% margin, hold repair
-       with 5 ps margin and setup repair, all on the extracted wires; the
-       nets whose pins changed or whose cells moved lose their wires and
-       are routed again
+       still meets logic or a flop, slew repair with 20% margin, hold
+       repair with 5 ps margin and setup repair, all on the extracted
+       wires; only new and resized cells are legalized, and the nets of
+       those cells and of the cells they touch lose their wires and are
+       routed again, since the router finds no access to pins beside a
+       new cell on wires it kept (DRT-1231)
    * - finish
      - the final database, DEF, netlist with distinct instance and net
        names, SPEF, GDS, and the reports at SS and FF

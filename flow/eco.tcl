@@ -173,22 +173,32 @@ puts "eco: [dict size $moved] cells placed anew, wires of $rerouted nets removed
 global_route -end_incremental
 
 # Detailed route and fill
-# Should the router still find a pin without access, that cell's nets go too
+# Should the router still find pins without access, those cells' nets go too
 # and the route starts again.
+proc eco_route {} {
+  detailed_route -output_drc $::env(BUILD)/eco/drc.rpt -verbose 1
+}
 set attempts 0
 while {$rerouted > 0} {
-  if {![catch {detailed_route -output_drc $::env(BUILD)/eco/drc.rpt -verbose 1} message]} {
+  set log $::env(BUILD)/eco/route_attempt.log
+  if {![catch {tee -file $log eco_route}]} {
     break
   }
-  if {[incr attempts] >= 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> name]} {
-    error $message
+  set file [open $log]
+  set cells [lsort -unique [lmap {line name} [regexp -all -inline -line {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} [read $file]] {
+    string map {\\ {}} $name
+  }]]
+  close $file
+  if {[incr attempts] >= 3 || ![llength $cells]} {
+    error "eco: detailed route failed, see $log"
   }
-  set name [string map {\\ {}} $name]
-  puts "eco: no access to a pin of $name, its nets are routed again"
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  puts "eco: no access to pins of [llength $cells] cells, their nets are routed again"
+  foreach name $cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
 }
