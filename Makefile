@@ -33,7 +33,7 @@ finish: $(BUILD)/final/$(DESIGN).gds
 # when one of them changes in content, so a stage reruns on a real change
 # and not on a file's date.
 FLOORPLAN_INPUTS := $(NETLIST) flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/power_grid.tcl
-PLACE_INPUTS := $(BUILD)/floorplan/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl
+PLACE_INPUTS := $(BUILD)/floorplan/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/scan.tcl flow/ports.tcl flow/place.tcl
 
 $(BUILD)/floorplan/inputs.sha256: $(FLOORPLAN_INPUTS) stage-inputs
 	@mkdir -p $(@D)
@@ -54,7 +54,7 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
 CTS_INPUTS := $(BUILD)/place/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/clock.tcl
 GROUTE_INPUTS := $(BUILD)/cts/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/global_route.tcl
 ROUTE_INPUTS := $(BUILD)/groute/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/route.tcl
-ECO_INPUTS := $(BUILD)/route/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/extract.tcl flow/eco.tcl
+ECO_INPUTS := $(BUILD)/route/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/extract.tcl flow/ports.tcl flow/eco.tcl
 FINAL_INPUTS := $(BUILD)/eco/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/finish.tcl flow/stream.py
 
 $(BUILD)/cts/inputs.sha256: $(CTS_INPUTS) stage-inputs

@@ -4,6 +4,7 @@
 set ::env(CORNERS) {SS FF}
 set design_input $::env(BUILD)/route/fbc.odb
 source flow/setup.tcl
+source flow/ports.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set block [ord::get_db_block]
@@ -39,37 +40,8 @@ remove_fillers
 global_route -start_incremental
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL}
 
-# Port buffers
-# Each input drives only buffers or inverters, and each output is driven by
-# one, so that the neighbor sees a known load or drive. The ports that
-# synthesis and repair left on logic or flops get a buffer here, beside the
-# pin.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set logic 0
-  foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    set facing [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
-    if {$facing && ![string match BUF* $master] && ![string match INV* $master]} {
-      set logic 1
-    }
-  }
-  if {!$logic} {
-    continue
-  }
-  set box [$bterm getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$net getName] -location [list $x $y] \
-    -buffer_name port_buffer -net_name port_buffer
-  incr port_buffers
-}
-puts "eco: $port_buffers port buffers"
+# Port buffers that repair took out
+puts "eco: [place_port_buffers $block] port buffers"
 
 # Repair
 # As in the routing stage, with the extracted wires standing in for the

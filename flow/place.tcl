@@ -3,6 +3,7 @@
 set design_input $::env(BUILD)/floorplan/fbc.odb
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/ports.tcl
 read_sdc $::env(FUNC_SDC)
 set block [ord::get_db_block]
 
@@ -16,38 +17,8 @@ global_placement -timing_driven -density 0.60
 scan_stitch 16 $::env(BUILD)/place/scan_chains.txt
 
 # Port buffers
-# Each input drives only buffers or inverters, and each output is driven by
-# one, so that the neighbor sees a known load or drive. A buffer goes beside
-# each pin whose net meets logic or a flop; the clocks get their trunk later.
 # Repair may still take one out; the timing ECO puts back any that is missing.
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set port_buffers {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk cfg_clk}} {
-    continue
-  }
-  set logic 0
-  foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    set facing [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
-    if {$facing && ![string match BUF* $master] && ![string match INV* $master]} {
-      set logic 1
-    }
-  }
-  if {!$logic} {
-    continue
-  }
-  set box [$bterm getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
-  set name "port_buffer_[string map {[ _ ] _} [$bterm getName]]"
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$net getName] -location [list $x $y] \
-    -buffer_name $name -net_name ${name}_net
-  lappend port_buffers $name
-}
-puts "place: [llength $port_buffers] port buffers"
+puts "place: [place_port_buffers $block] port buffers"
 
 # scan_en is held by case analysis, and repair_design leaves such a net
 # alone, so it is freed here to get its buffer tree to the scan flops.
