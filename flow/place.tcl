@@ -16,16 +16,19 @@ global_placement -timing_driven -density 0.60
 # Chains follow the global placement, before any cell is legalized.
 scan_stitch 16 $::env(BUILD)/place/scan_chains.txt
 
-# Port buffers
-# Repair may still take one out; the timing ECO puts back any that is missing.
-puts "place: [place_port_buffers $block] port buffers"
-
 # scan_en is held by case analysis, and repair_design leaves such a net
 # alone, so it is freed here to get its buffer tree to the scan flops.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Port buffers
+# They come after the first repair: a net behind a buffer inserted in this
+# session stayed constant to repair_design after unset_case_analysis, which
+# left scan_en's 12,000 scan enables on one buffer. Repair may still take a
+# port buffer out; the timing ECO puts back any that is missing.
+puts "place: [place_port_buffers $block] port buffers"
 
 # Timing repair on LVT first. SLVT is then allowed for what LVT leaves, but
 # never in a flop, latch or clock gate, which keeps the SLVT share small.
@@ -48,6 +51,28 @@ with_output_to_variable setup_report {
 puts $setup_report
 if {[regexp {There are (\d+) unconstrained endpoints} $setup_report -> count]} {
   error "place: $count unconstrained endpoints"
+}
+
+# A data net of hundreds of pins is one that repair skipped; before the tree
+# only clock nets are that large.
+set crowded {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] <= 500} {
+    continue
+  }
+  set clock 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK clk}} {
+      set clock 1
+      break
+    }
+  }
+  if {!$clock} {
+    lappend crowded "[$net getName] ([llength [$net getITerms]] pins)"
+  }
+}
+if {[llength $crowded] > 0} {
+  error "place: unbuffered nets [join $crowded {, }]"
 }
 
 set unconnected 0
