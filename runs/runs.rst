@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Setup slack is at SS in
 ``func``, hold the worst of SS and FF; routed rows are sign-off's figures,
-the others the flow's. DRC counts the router's markers. Area is standard
+the others the flow's, and so is the routed row of commit 4dc343b, which
+sign-off did not time. DRC counts the router's markers. Area is standard
 cells and SRAMs.
 
 ======== ========== ========== ======== ======== ========= ===== =========== ===========================
@@ -20,4 +21,8 @@ a6ffd50  placement  +20.6      0        not run  not run   --    20,388      pla
 cf9f958  clock tree +12.9      0        +1.7     --        --    --          cts-cf9f958.rst
 43a7f32  global rt  +1.7       0        -7.9     0         --    --          route-cf9f958.rst
 43a7f32  routed     +5.3       0        -15.5    0         0     21,681      route-cf9f958.rst
+4dc343b  placement  +4.7       0        not run  not run   --    20,435      route-4dc343b.rst
+4dc343b  clock tree -22.8      -702.5   -2.1     --        --    --          route-4dc343b.rst
+4dc343b  global rt  -0.6       -1.3     -17.6    0         --    --          route-4dc343b.rst
+4dc343b  routed     +13.9      0        -15.6    0         0     21,633      route-4dc343b.rst
 ======== ========== ========== ======== ======== ========= ===== =========== ===========================

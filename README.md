@@ -8,7 +8,7 @@ The second routed block (runs/route-cf9f958.rst): the SRAM columns sit on the we
 
 ## Status
 
-The block is routed to GDS and has been through full sign-off runs; it is not signed off. The figures come from the second routed block: floorplan of commit 86af839, clock tree of commit cf9f958, routing scripts of commit 43a7f32, no timing ECO (runs/route-cf9f958.rst), with the sign-off run and the project's checks on it at commit bbdb549. The synthesis change of commit 8a01003 has not been routed yet.
+The block is routed to GDS and has been through full sign-off runs; it is not signed off. The figures come from the second routed block: floorplan of commit 86af839, clock tree of commit cf9f958, routing scripts of commit 43a7f32, no timing ECO (runs/route-cf9f958.rst), with the sign-off run and the project's checks on it at commit bbdb549. A third block, from the synthesis of commit 8a01003 and the flow of commit 4dc343b, routed clean (runs/route-4dc343b.rst), but sign-off's electrical check found its scan enables unbuffered, so its timing ECO was stopped; commit 251ba9b mends the placement and is the next routed run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -27,7 +27,7 @@ The block is routed to GDS and has been through full sign-off runs; it is not si
 | Static IR drop | 3% a rail | 1.46%, sign-off | runs/route-cf9f958.rst |
 | DRC, LVS | no marker beyond a stock block's | 0, clean | runs/route-cf9f958.rst |
 
-Closed: the specification, the reference model, the RTL and its testbenches (sign-off's design, bench, coverage and mutants pass; coverage 100% of lines and branches), synthesis, floorplan, power grid, scan stitching, placement, the clock tree, detailed routing without a violation, GDS with DRC, LVS and IR drop clean, and every project check on the routed block. Open, each in signoff/pending: hold on the chain paths from scan_in and the port buffers that the timing ECO stage is for (its incremental route stopped on a pin without access), and sign-off's `rtl` comparison, which needs a block routed from the synthesis of commit 8a01003. One mutant survives: the register port's resend flag reset to 1 re-announces the mask the core already holds, which no port or register can show.
+Closed: the specification, the reference model, the RTL and its testbenches (sign-off's design, bench, coverage and mutants pass; coverage 100% of lines and branches), synthesis, floorplan, power grid, scan stitching, placement, the clock tree, detailed routing without a violation, GDS with DRC, LVS and IR drop clean, and every project check on the routed block. Open, each in signoff/pending: hold on the chain paths from scan_in, which the timing ECO stage is for (on the second block its incremental route stopped on a pin without access; on the third it routed past pin access but was stopped with the block), the port buffers and the scan enables' slew, and sign-off's `rtl` comparison, which needs a block routed from the synthesis of commit 8a01003. One mutant survives: the register port's resend flag reset to 1 re-announces the mask the core already holds, which no port or register can show.
 
 ## RTL freeze
 
