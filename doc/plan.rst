@@ -580,13 +580,14 @@ its database and reruns only when the content of its inputs changes.
        setup and hold repair on its parasitics at SS and FF, with
        ``scan_en`` left free so that the chains get their hold buffers;
        the chain inputs ``scan_in`` get 20 ps more hold margin, since
-       their first flops see the whole skew to the reference register
+       their first flops see the whole skew to the reference register;
+       hold is repaired once more after legalization
    * - route
      - detailed route, then plain fillers of each threshold voltage
    * - eco
      - extraction of the routed block, then a buffer at each port that
        still meets logic or a flop, slew repair with 20% margin, hold
-       repair with 5 ps margin and setup repair, all on the extracted
+       repair with 2 ps margin and setup repair, all on the extracted
        wires; only new and resized cells are legalized, and the nets of
        those cells and of the cells they touch lose their wires and are
        routed again, since the router finds no access to pins beside a

@@ -46,10 +46,12 @@ puts "eco: [place_port_buffers $block] port buffers"
 # Repair
 # As in the routing stage, with the extracted wires standing in for the
 # estimate until the changed nets are routed again. Extracted wires slow the
-# edges on a few long nets past the Liberty limit, hence the margins.
+# edges on a few long nets past the Liberty limit, hence the margins. This
+# extraction read hold within 0.2 ps of sign-off's on the second block, so
+# hold keeps a small margin: at 5 ps it took 1,493 buffers on the third.
 repair_design -slew_margin 20 -cap_margin 20
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 2
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
 unset_dont_use *_ASAP7_75t_SL

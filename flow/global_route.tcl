@@ -50,4 +50,17 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
+# Hold once more on the legalized routes: legalization and the new routes took
+# up to 22 ps of hold from scan paths between flops behind different gates.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD)/groute/congestion_hold.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
 write_db $::env(BUILD)/groute/fbc.odb
