@@ -160,7 +160,7 @@ while {$rerouted > 0} {
   }
   set file [open $log]
   set cells [lsort -unique [lmap {line name} [regexp -all -inline -line {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} [read $file]] {
-    string map {\\ {}} $name
+    set name
   }]]
   close $file
   if {[incr attempts] >= 3 || ![llength $cells]} {
@@ -168,7 +168,15 @@ while {$rerouted > 0} {
   }
   puts "eco: no access to pins of [llength $cells] cells, their nets are routed again"
   foreach name $cells {
-    foreach iterm [[$block findInst $name] getITerms] {
+    # The router prints the names escaped, as the database may hold them.
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no cell $name"
+    }
+    foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
