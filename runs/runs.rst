@@ -4,10 +4,8 @@ Runs
 One row for each run that decided something. Setup slack is at SS in
 ``func``, hold the worst of SS and FF; routed rows are sign-off's figures,
 the others the flow's, and so is the routed row of commit 4dc343b, which
-sign-off did not time. The last three rows, the fourth block so far, have
-no record of their own yet: placement with the scan enables buffered, and
-global route with a second hold round after legalization (1,118 hold
-buffers in all). DRC counts the router's markers. Area is standard
+sign-off did not time, and the routed row of commit a1098c2, which has the
+flow's extraction before its timing ECO. DRC counts the router's markers. Area is standard
 cells and SRAMs.
 
 ======== ========== ========== ======== ======== ========= ===== =========== ===========================
@@ -28,7 +26,8 @@ cf9f958  clock tree +12.9      0        +1.7     --        --    --          cts
 4dc343b  clock tree -22.8      -702.5   -2.1     --        --    --          route-4dc343b.rst
 4dc343b  global rt  -0.6       -1.3     -17.6    0         --    --          route-4dc343b.rst
 4dc343b  routed     +13.9      0        -15.6    0         0     21,633      route-4dc343b.rst
-251ba9b  placement  +2.6       0        not run  not run   --    20,620      runs.rst
-a1098c2  clock tree -15.2      -470.6   -1.8     --        --    --          runs.rst
-a1098c2  global rt  -3.9       -20.5    +4.5     0         --    --          runs.rst
+251ba9b  placement  +2.6       0        not run  not run   --    20,620      route-a1098c2.rst
+a1098c2  clock tree -15.2      -470.6   -1.8     --        --    --          route-a1098c2.rst
+a1098c2  global rt  -3.9       -20.5    +4.5     0         --    --          route-a1098c2.rst
+a1098c2  routed     +14.2      0        -7.7     0         0     --          route-a1098c2.rst
 ======== ========== ========== ======== ======== ========= ===== =========== ===========================

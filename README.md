@@ -8,7 +8,7 @@ The second routed block (runs/route-cf9f958.rst): the SRAM columns sit on the we
 
 ## Status
 
-The block is routed to GDS and has been through full sign-off runs; it is not signed off. The figures come from the second routed block: floorplan of commit 86af839, clock tree of commit cf9f958, routing scripts of commit 43a7f32, no timing ECO (runs/route-cf9f958.rst), with the sign-off run and the project's checks on it at commit bbdb549. A third block, from the synthesis of commit 8a01003 and the flow of commit 4dc343b, routed clean (runs/route-4dc343b.rst), but sign-off's electrical check found its scan enables unbuffered, so its timing ECO was stopped; commit 251ba9b mends the placement, and a fourth block from it and the global-route hold round of commit a1098c2 reached global route with no overflow, setup -3.9 ps and hold +4.5 ps (runs/runs.rst).
+The block is routed to GDS and has been through full sign-off runs; it is not signed off. The figures come from the second routed block: floorplan of commit 86af839, clock tree of commit cf9f958, routing scripts of commit 43a7f32, no timing ECO (runs/route-cf9f958.rst), with the sign-off run and the project's checks on it at commit bbdb549. A third block, from the synthesis of commit 8a01003 and the flow of commit 4dc343b, routed clean (runs/route-4dc343b.rst), but sign-off's electrical check found its scan enables unbuffered, so its timing ECO was stopped; commit 251ba9b mends the placement, and a fourth block from it and the global-route hold round of commit a1098c2 routed clean, with setup +14.2 ps and hold -7.7 ps on the flow's extraction before its timing ECO (runs/route-a1098c2.rst); the ECO, final views and sign-off of that block are next.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
