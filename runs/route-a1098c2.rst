@@ -43,4 +43,8 @@ endpoints; 141 cells were placed anew and the wires of 1,196 nets removed.
 Its route stopped once on DRT-1231, at the scan enable of a flop, and the
 retry could not find that cell: it had stripped the escapes
 from the name that the router printed and the database holds. Commit
-bd5dd86 looks the name up as printed, and the ECO was started again.
+bd5dd86 looks the name up as printed. Run again from that commit, the ECO
+met the same pin, removed that flop's wires and routed again: pin access
+then completed, and the first pass ended with about 4,100 violations after
+16 minutes. The route was still converging when this record was written;
+the final views and sign-off of this block are not made yet.
