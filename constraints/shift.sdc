@@ -60,3 +60,18 @@ set_output_delay {*}$register -min 0 $register_outputs
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
+# Crossings
+# scan_en selects every scan flop's chain input, so the data pins that end the
+# functional crossings capture nothing in shift. They are timed in func, where
+# a bound keeps each word whole. Here their hold would be checked only against
+# the skew between the two trees, about 190 ps, which the chains themselves
+# bridge with lockup latches; the chain paths between the clocks stay timed.
+set core_crossing_pins [get_pins {mask_receiver.toggle_synchronizer.first_stage*/D
+  mask_receiver.core_mask*/D counter_snapshot.request_synchronizer.first_stage*/D
+  counter_snapshot.snapshot*/D}]
+set register_crossing_pins [get_pins {register_port.acknowledge_synchronizer.first_stage*/D
+  cfg_rdata*/D}]
+# Functional crossings into the core, no hold check in shift
+set_false_path -hold -from [get_clocks cfg_clk] -to $core_crossing_pins
+# Likewise into the register port
+set_false_path -hold -from [get_clocks clk] -to $register_crossing_pins
