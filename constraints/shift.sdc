@@ -64,7 +64,7 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # scan_en selects every scan flop's chain input, so the data pins that end the
 # functional crossings capture nothing in shift. They are timed in func, where
 # a bound keeps each word whole. Here their hold would be checked only against
-# the skew between the two trees, about 190 ps, which the chains themselves
+# the skew between the two trees, about 200 ps, which the chains themselves
 # bridge with lockup latches; the chain paths between the clocks stay timed.
 set core_crossing_pins [get_pins {mask_receiver.toggle_synchronizer.first_stage*/D
   mask_receiver.core_mask*/D counter_snapshot.request_synchronizer.first_stage*/D

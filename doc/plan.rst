@@ -328,6 +328,12 @@ take ``scan_en`` on their test enable, so every gated flop shifts. A chain that
 passes from one clock domain to the other does so through a lockup latch
 (``DLLx1``), and no chain ends on the first stage of a synchronizer.
 
+The shift constraints time the chains, including their hops between the
+domains, and leave the functional crossings' data pins without a hold check,
+since they capture nothing while ``scan_en`` is high. No capture mode is
+constrained: a capture with both clocks pulsed together would see the skew
+between the two trees on those crossings.
+
 Floorplan
 ---------
 

@@ -72,3 +72,51 @@ use::
   M5        20.4              14     89.4
   M6        24.4              26     93.2
   M7        14.2              13     83.0
+
+Sign-off
+--------
+
+``signoff run signoff/fbc.toml --record`` at commit 95405fb: SIGNOFF PASS,
+28 checks passed, 14 minutes at 8 cores. The first run on this block, with
+the shift constraints of the commit before, failed only on 37 hold misses in
+``shift``, up to -133.9 ps, all on the data pins that end the functional
+crossings from ``cfg_clk`` into the core (the mask, its toggle, the counter
+request and the snapshot), against the 200 ps or so that the ``clk`` tree runs
+later than the ``cfg_clk`` tree. Those pins capture nothing while
+``scan_en`` is high; the exception that says so had been dropped when
+sign-off found that, written through the scan flops' data pins, it matched
+no path. It is back, naming the registers, and sign-off's exceptions check
+finds it matching.
+
+============ ========== ========== ========== ==========
+Mode, corner Setup (ps) TNS (ps)   Hold (ps)  TNS (ps)
+============ ========== ========== ========== ==========
+func SS      +11.0      0          +7.2       0
+func TT      +136.1     0          +8.4       0
+func FF      +192.5     0          +0.6       0
+shift SS     +4909.7    0          +7.2       0
+shift TT     +4926.7    0          +8.4       0
+shift FF     +4936.6    0          +0.6       0
+============ ========== ========== ========== ==========
+
+The worst setup path runs from the ``out_ready`` port through its port
+buffer and a hold buffer into the output beat registers; the worst hold
+path at FF is a scan chain hop inside the block encoder. Static IR drop
+1.35% on VDD and 1.32% on VSS; 91.1 mW at TT on the workload run (64.1 mW
+of it in the SRAMs); DRC 0 markers beyond the 14 rules that stock blocks
+break; LVS clean. Die 140.40 x 276.48 um, 38,817.8 um2.
+
+Project checks (``make check-targets``) on the same block:
+
+================== ======================================================
+Check              Result
+================== ======================================================
+SLVT share         3.45% of 58,604 cells
+Gated flops        97.97% of 11,988
+Utilization        54.17% at the start
+Clock tree         clk 356.0 ps, skew 62.3 ps on the clock-tree database
+                   (missed, limit 350 ps); 341.3 ps, skew 64.6 ps routed
+Power              idle 10.9%, quarter load 33.0% of 27.1 mW
+Four-state         0 unknown control samples after reset
+Scan               16 of 16 chains shift
+================== ======================================================

@@ -5,7 +5,8 @@ One row for each run that decided something. Setup slack is at SS in
 ``func``, hold the worst of SS and FF; routed rows are sign-off's figures,
 the others the flow's, and so is the routed row of commit 4dc343b, which
 sign-off did not time, and the routed row of commit a1098c2, which has the
-flow's extraction before its timing ECO. DRC counts the router's markers. Area is standard
+flow's extraction before its timing ECO; the row of commit bd5dd86 is that
+block after the ECO, signed off at commit 95405fb. DRC counts the router's markers. Area is standard
 cells and SRAMs.
 
 ======== ========== ========== ======== ======== ========= ===== =========== ===========================
@@ -30,4 +31,5 @@ cf9f958  clock tree +12.9      0        +1.7     --        --    --          cts
 a1098c2  clock tree -15.2      -470.6   -1.8     --        --    --          route-a1098c2.rst
 a1098c2  global rt  -3.9       -20.5    +4.5     0         --    --          route-a1098c2.rst
 a1098c2  routed     +14.2      0        -7.7     0         0     --          route-a1098c2.rst
+bd5dd86  ECO        +11.0      0        +0.6     0         0     21,778      route-a1098c2.rst
 ======== ========== ========== ======== ======== ========= ===== =========== ===========================

@@ -2,32 +2,34 @@
 
 Saltpeter-FBC (`fbc`) is a fixed-ratio 2:1 compressor for HDR frame buffers on a display writeback path. It takes 32x32-pixel tiles of RGBA half-float pixels on a 256-bit stream, codes each 4x4 block as one 512-bit word in the best of four modes, and sends the words on a 128-bit stream toward LPDDR5X. It is one flat ASAP7 block at 1066.67 MHz with eight `fakeram7_64x256` SRAMs and a 200 MHz register port.
 
-<img src="runs/route-cf9f958.png" width="180" alt="routed fbc">
+<img src="runs/route-a1098c2.png" width="180" alt="routed fbc">
 
-The second routed block (runs/route-cf9f958.rst): the SRAM columns sit on the west and east edges, the logic in the channel between them and in the south band; M4 wiring shows in purple, the M9 supply straps in orange.
+The routed block (runs/route-a1098c2.rst): the SRAM columns sit on the west and east edges, the logic in the channel between them and in the south band; M4 wiring shows in purple, the M9 supply straps in orange.
 
 ## Status
 
-The block is routed to GDS and has been through full sign-off runs; it is not signed off. The figures come from the second routed block: floorplan of commit 86af839, clock tree of commit cf9f958, routing scripts of commit 43a7f32, no timing ECO (runs/route-cf9f958.rst), with the sign-off run and the project's checks on it at commit bbdb549. A third block, from the synthesis of commit 8a01003 and the flow of commit 4dc343b, routed clean (runs/route-4dc343b.rst), but sign-off's electrical check found its scan enables unbuffered, so its timing ECO was stopped; commit 251ba9b mends the placement, and a fourth block from it and the global-route hold round of commit a1098c2 routed clean, with setup +14.2 ps and hold -7.7 ps on the flow's extraction before its timing ECO (runs/route-a1098c2.rst); the ECO, final views and sign-off of that block are next.
+The block is signed off: `signoff run` ends in SIGNOFF PASS on the fourth routed block, with all 28 applicable checks passing in `func` and `shift` at SS, TT and FF. That block is the synthesis of commit 8a01003 on the floorplan of commit 86af839, the clock tree of commit cf9f958, placement of commit 251ba9b, global route of commit a1098c2 and the timing ECO of commit bd5dd86; the sign-off run and the project's checks on it are at commit 95405fb (runs/route-a1098c2.rst). One target that sign-off does not measure is missed: the insertion delay on the clock-tree database.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS, `func` | 0 ps | +5.3 ps, sign-off | runs/route-cf9f958.rst |
-| Hold at SS and FF | 0 ps | -15.5 ps at FF, sign-off (missed; the timing ECO did not complete) | runs/route-cf9f958.rst |
+| Setup at SS, `func` | 0 ps | +11.0 ps, sign-off | runs/route-a1098c2.rst |
+| Hold at SS, TT and FF | 0 ps | +0.6 ps at FF, sign-off | runs/route-a1098c2.rst |
 | Throughput | 64/`LANES` cycles a block | 8.0 at 8 lanes | sign-off goals, workload run |
 | Latency, read to first beat | 24 cycles | 20 | sign-off goals, workload run |
-| Cells | about 50,000 placed | 43,378 logic cells; 57,722 placed with taps, clock tree and hold buffers | `make check-slvt`, runs/route-cf9f958.rst |
-| Starting utilization | 54% | 54.15% | `make check-utilization` |
-| Clock gating | 90% of flops | 98.39% | `make check-gating` |
-| SLVT share | 35% of cells | 3.35% | `make check-slvt` |
-| Insertion delay, skew at SS | 350 ps, 80 ps | 328.8 ps, 67.0 ps with SRAM clock pins, routed and extracted | `make check-clock-tree` |
+| Cells | about 50,000 placed | 43,378 logic cells; 58,604 placed with clock tree, port and hold buffers, no taps | `make check-slvt`, sign-off |
+| Starting utilization | 54% | 54.17% | `make check-utilization` |
+| Clock gating | 90% of flops | 97.97% of 11,988 | `make check-gating` |
+| SLVT share | 35% of cells | 3.45% | `make check-slvt` |
+| Insertion delay, skew at SS | 350 ps, 80 ps | 356.0 ps (missed), 62.3 ps on the clock-tree database; 341.3 ps, 64.6 ps routed and extracted | `make check-clock-tree` |
 | No unknown control output after reset | 0 | 0 on the RTL, the synthesized and the final netlist | `make check-four-state` |
 | Scan shift through 16 chains | 16 | 16 on the final netlist | `make check-scan` |
-| Idle, quarter-load power | 15%, 40% of full load | 9.7%, 32.0% (26.4 mW full load), final netlist and SPEF at TT | `make check-power` |
-| Static IR drop | 3% a rail | 1.46%, sign-off | runs/route-cf9f958.rst |
-| DRC, LVS | no marker beyond a stock block's | 0, clean | runs/route-cf9f958.rst |
+| Idle, quarter-load power | 15%, 40% of full load | 10.9%, 33.0% (27.1 mW full load), final netlist and SPEF at TT | `make check-power` |
+| Static IR drop | 3% a rail | 1.35%, sign-off | runs/route-a1098c2.rst |
+| DRC, LVS | no marker beyond a stock block's | 0, clean | runs/route-a1098c2.rst |
 
-Closed: the specification, the reference model, the RTL and its testbenches (sign-off's design, bench, coverage and mutants pass; coverage 100% of lines and branches), synthesis, floorplan, power grid, scan stitching, placement, the clock tree, detailed routing without a violation, GDS with DRC, LVS and IR drop clean, and every project check on the routed block. Open, each in signoff/pending: hold on the chain paths from scan_in, which the timing ECO stage is for (on the second block its incremental route stopped on a pin without access; on the third it routed past pin access but was stopped with the block), the port buffers and the scan enables' slew, and sign-off's `rtl` comparison, which needs a block routed from the synthesis of commit 8a01003. One mutant survives: the register port's resend flag reset to 1 re-announces the mask the core already holds, which no port or register can show.
+Closed: the specification, the reference model, the RTL and its testbenches (coverage 100% of lines and branches), synthesis, floorplan, power grid, scan stitching, placement, the clock tree, routing, the timing ECO, GDS, and sign-off. Open, in signoff/pending: the clock tree's insertion delay, 356.0 ps at SS against 350 ps on the clock-tree database with placement parasitics, which the design review asks to be measured there; the routed block's is 341.3 ps. Mending it means a new clock tree and routing. One mutant survives: the register port's resend flag reset to 1 re-announces the mask the core already holds, which no port or register can show.
+
+The `shift` constraints check only shifting. A capture cycle with both clocks pulsed together would see the skew between the two trees (about 200 ps) on the functional crossings, whose data pins are not hold-checked in shift; no capture mode is constrained.
 
 ## RTL freeze
 
