@@ -76,8 +76,9 @@ use::
 Sign-off
 --------
 
-``signoff run signoff/fbc.toml --record`` at commit 95405fb: SIGNOFF PASS,
-28 checks passed, 14 minutes at 8 cores. The first run on this block, with
+``signoff run signoff/fbc.toml --record`` at commits 95405fb and 554e664,
+whose inputs differ in one comment of the shift constraints: SIGNOFF PASS
+both times, 28 checks passed, 14 minutes at 8 cores. The first run on this block, with
 the shift constraints of the commit before, failed only on 37 hold misses in
 ``shift``, up to -133.9 ps, all on the data pins that end the functional
 crossings from ``cfg_clk`` into the core (the mask, its toggle, the counter

@@ -6,7 +6,7 @@ One row for each run that decided something. Setup slack is at SS in
 the others the flow's, and so is the routed row of commit 4dc343b, which
 sign-off did not time, and the routed row of commit a1098c2, which has the
 flow's extraction before its timing ECO; the row of commit bd5dd86 is that
-block after the ECO, signed off at commit 95405fb. DRC counts the router's markers. Area is standard
+block after the ECO, signed off at commit 554e664. DRC counts the router's markers. Area is standard
 cells and SRAMs.
 
 ======== ========== ========== ======== ======== ========= ===== =========== ===========================

@@ -8,7 +8,7 @@ The routed block (runs/route-a1098c2.rst): the SRAM columns sit on the west and 
 
 ## Status
 
-The block is signed off: `signoff run` ends in SIGNOFF PASS on the fourth routed block, with all 28 applicable checks passing in `func` and `shift` at SS, TT and FF. That block is the synthesis of commit 8a01003 on the floorplan of commit 86af839, the clock tree of commit cf9f958, placement of commit 251ba9b, global route of commit a1098c2 and the timing ECO of commit bd5dd86; the sign-off run and the project's checks on it are at commit 95405fb (runs/route-a1098c2.rst). One target that sign-off does not measure is missed: the insertion delay on the clock-tree database.
+The block is signed off: `signoff run` ends in SIGNOFF PASS on the fourth routed block, with all 28 applicable checks passing in `func` and `shift` at SS, TT and FF. That block is the synthesis of commit 8a01003 on the floorplan of commit 86af839, the clock tree of commit cf9f958, placement of commit 251ba9b, global route of commit a1098c2 and the timing ECO of commit bd5dd86; the sign-off run and the project's checks on it are at commit 554e664 (runs/route-a1098c2.rst). One target that sign-off does not measure is missed: the insertion delay on the clock-tree database.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -55,4 +55,4 @@ The tools the project needs are on the machine: `signoff` (the project's sign-of
 | `make signoff` | the whole flow to GDS, a full `signoff run` and the project's checks |
 | `python3 model/generate_cases.py` | regenerates the test vectors in tests/cases/ |
 
-`.ci/run` installs what is missing and calls `make ci`. Set `THREADS` to pin the thread count of the layout tools (default 4).
+`.ci/run` installs what is missing and calls `make ci`. Set `THREADS` to pin the thread count of the layout tools (default 4) and `ROUTE_THREADS` that of detailed routing and the ECO (default `THREADS`). The router repeats a result exactly only at the same count; the signed-off block was built with `make ROUTE_THREADS=12 signoff`, which needs about 34 GB of memory at its peak.
