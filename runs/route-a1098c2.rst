@@ -78,7 +78,9 @@ Sign-off
 
 ``signoff run signoff/fbc.toml --record`` at commits 95405fb and 554e664,
 whose inputs differ in one comment of the shift constraints: SIGNOFF PASS
-both times, 28 checks passed, 14 minutes at 8 cores. The first run on this block, with
+both times, 28 checks passed, 14 minutes at 8 cores. With ``--release``
+at commit f71e307 (no ``--record``), SIGNOFF PASS with 29 checks, the
+recorded figures compared and unchanged. The first run on this block, with
 the shift constraints of the commit before, failed only on 37 hold misses in
 ``shift``, up to -133.9 ps, all on the data pins that end the functional
 crossings from ``cfg_clk`` into the core (the mask, its toggle, the counter
