@@ -73,9 +73,10 @@ $(BUILD)/groute/inputs.sha256: $(GROUTE_INPUTS) stage-inputs
 $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha256
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(@D)/groute.log
 
-# Detailed routing runs on more threads than the other stages where the
-# machine has them free.
-ROUTE_THREADS ?= $(THREADS)
+# Detailed routing and the ECO run on 12 threads, the other stages on 4. The
+# router repeats its result only at the same thread count, so these defaults
+# are the counts that built the signed-off block.
+ROUTE_THREADS ?= 12
 
 $(BUILD)/route/inputs.sha256: $(ROUTE_INPUTS) stage-inputs
 	@mkdir -p $(@D)

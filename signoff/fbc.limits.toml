@@ -89,3 +89,10 @@ max = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# Outline at RTL freeze: the core that 54% starting utilization gives for the
+# scanned netlist and the eight SRAMs, 136.08 x 272.16 um, in a die of
+# 140.40 x 276.48 um.
+[[goal]]
+figure = "die_area_um2"
+max = 38818

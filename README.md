@@ -55,4 +55,4 @@ The tools the project needs are on the machine: `signoff` (the project's sign-of
 | `make signoff` | the whole flow to GDS, a full `signoff run` and the project's checks |
 | `python3 model/generate_cases.py` | regenerates the test vectors in tests/cases/ |
 
-`.ci/run` installs what is missing and calls `make ci`. Set `THREADS` to pin the thread count of the layout tools (default 4) and `ROUTE_THREADS` that of detailed routing and the ECO (default `THREADS`). The router repeats a result exactly only at the same count; the signed-off block was built with `make ROUTE_THREADS=12 signoff`, which needs about 34 GB of memory at its peak.
+`.ci/run` installs what is missing and calls `make ci`. `THREADS` pins the thread count of the layout tools (default 4) and `ROUTE_THREADS` that of detailed routing and the ECO (default 12). The router repeats a result exactly only at the same count, so the defaults are the counts that built the signed-off block, and a plain `make signoff` rebuilds it; it needs about 34 GB of memory at its peak.
