@@ -12,6 +12,11 @@ OPENROAD := openroad -threads $(THREADS) -no_init -no_splash -exit
 OPENROAD_PYTHON := openroad -python -no_splash -exit
 PYTHON_EXE ?= python3
 
+# Each tool run adds its wall time and peak memory to one list, where the
+# machine has GNU time.
+STAGE_TIMES := build/stage-times.txt
+timed = $(if $(wildcard /usr/bin/time),/usr/bin/time -a -o $(STAGE_TIMES) -f '$(1) %e s %M kB',)
+
 include flow/synth.mk
 include flow/ci.mk
 
@@ -41,7 +46,7 @@ $(BUILD)/floorplan/inputs.sha256: $(FLOORPLAN_INPUTS) stage-inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
-	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
+	$(call timed,floorplan) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
 
 $(BUILD)/place/inputs.sha256: $(PLACE_INPUTS) stage-inputs
 	@mkdir -p $(@D)
@@ -49,7 +54,7 @@ $(BUILD)/place/inputs.sha256: $(PLACE_INPUTS) stage-inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
-	$(OPENROAD) flow/place.tcl 2>&1 | tee $(@D)/place.log
+	$(call timed,place) $(OPENROAD) flow/place.tcl 2>&1 | tee $(@D)/place.log
 
 CTS_INPUTS := $(BUILD)/place/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/clock.tcl
 GROUTE_INPUTS := $(BUILD)/cts/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/global_route.tcl
@@ -63,7 +68,7 @@ $(BUILD)/cts/inputs.sha256: $(CTS_INPUTS) stage-inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
-	$(OPENROAD) flow/clock.tcl 2>&1 | tee $(@D)/cts.log
+	$(call timed,cts) $(OPENROAD) flow/clock.tcl 2>&1 | tee $(@D)/cts.log
 
 $(BUILD)/groute/inputs.sha256: $(GROUTE_INPUTS) stage-inputs
 	@mkdir -p $(@D)
@@ -71,7 +76,7 @@ $(BUILD)/groute/inputs.sha256: $(GROUTE_INPUTS) stage-inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha256
-	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(@D)/groute.log
+	$(call timed,groute) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(@D)/groute.log
 
 # Detailed routing and the ECO run on 12 threads, the other stages on 4. The
 # router repeats its result only at the same thread count, so these defaults
@@ -84,7 +89,7 @@ $(BUILD)/route/inputs.sha256: $(ROUTE_INPUTS) stage-inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
-	openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/route.tcl 2>&1 | tee $(@D)/route.log
+	$(call timed,route) openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/route.tcl 2>&1 | tee $(@D)/route.log
 
 # Timing ECO on the routed database, from its own extraction
 $(BUILD)/eco/inputs.sha256: $(ECO_INPUTS) stage-inputs
@@ -93,8 +98,8 @@ $(BUILD)/eco/inputs.sha256: $(ECO_INPUTS) stage-inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
-	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(@D)/extract.log
-	openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+	$(call timed,extract) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(@D)/extract.log
+	$(call timed,eco) openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 
 # The final database, DEF, netlist and parasitics, then the GDS
 $(BUILD)/final/inputs.sha256: $(FINAL_INPUTS) stage-inputs
@@ -103,10 +108,10 @@ $(BUILD)/final/inputs.sha256: $(FINAL_INPUTS) stage-inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
+	$(call timed,finish) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
-	klayout -b -r flow/stream.py -rd definition=$(BUILD)/final/$(DESIGN).def -rd output=$@ \
+	$(call timed,stream) klayout -b -r flow/stream.py -rd definition=$(BUILD)/final/$(DESIGN).def -rd output=$@ \
 	  2>&1 | tee $(@D)/stream.log
 
 # Hand-off views beside the final database, netlist, parasitics and GDS: the
@@ -115,7 +120,7 @@ VIEW_CORNERS := SS TT FF
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
 $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl
 	@mkdir -p $(@D)
-	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
+	VIEW_CORNER=$* $(call timed,views_$*) $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
 
 # Sign-off
 # The run empties its folder first, so its stamp and log stand beside it. The
@@ -137,7 +142,7 @@ $(SIGNOFF_DIR).sha256: $(SIGNOFF_INPUTS) stage-inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SIGNOFF_DIR).log: $(SIGNOFF_DIR).sha256
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(THREADS) 2>&1 | tee $@
+	$(call timed,signoff) signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(THREADS) 2>&1 | tee $@
 
 stage-inputs:
 

@@ -11,7 +11,7 @@ $(SYNTH_DIR)/inputs.sha256: synth-check-inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/fbc.v: $(SYNTH_DIR)/inputs.sha256
-	TMPDIR=/tmp SYNTH_OUT=$(SYNTH_DIR) yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
+	TMPDIR=/tmp SYNTH_OUT=$(SYNTH_DIR) $(call timed,synthesis) yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
 
 .PHONY: synth synth-check-inputs
 synth: $(SYNTH_DIR)/fbc.v
