@@ -563,8 +563,19 @@ The padding sits below the clock gates, between each gate and its own
 buffers or registers, so that it stops with the gate while the block is
 idle. Only the padding of the ungated registers and of the SRAMs runs all
 the time.
-Insertion and skew are measured at SS on the clock-tree database by the
-project's script, and again by sign-off on the final layout.
+Insertion delay and skew are measured at SS with the constraints' derates,
+twice. The figure of record is the routed block's, on the extracted wires of
+the final database, which sign-off also times; it alone is held against the
+350 ps and 80 ps limits at hand-off. The clock-tree database's figure is the
+stage's estimate and gates routing: a tree whose estimate misses the limits
+is rebuilt before detailed routing, since routing takes hours. The estimate
+uses placement parasitics, with one correction. The tree builder gives the
+upper levels of each tree a double-spacing rule, which the estimate would
+price at the default rule's capacitance; on the routed blocks those wires
+extract about a quarter lower, so the estimate scales them by 0.76. Without
+the scaling the estimate ran about 15 ps above the routed figure on the
+trunk and the first branch levels; with it the two agree within about 3 ps
+(the clock-tree record of the routed block gives both).
 
 Routing and closure
 -------------------

@@ -11,6 +11,108 @@ source flow/setup.tcl
 set clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 
+# Placement estimate
+# The tree builder gives the upper levels of each tree a non-default rule of
+# double spacing, which the estimate does not see: it prices every clock wire
+# at the default rule's capacitance. Double-spaced clock wires extract at
+# 0.130 fF/um on the routed blocks against the estimate's 0.172, default-rule
+# ones at 0.167 (scripts/clock_wire_capacitance.py), so the capacitance of a
+# net with a non-default rule is scaled here. The width, and so the
+# resistance, is the default one. The estimate goes out to a SPEF, is scaled
+# and read back; nets named like an instance are renamed first, in this
+# session only, since the SPEF reader takes such a net's internal nodes for
+# the instance's pins.
+set ndr_capacitance_scale 0.76
+
+proc clock_sink_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc write_scaled_spef {input output scaled_nets scale} {
+  set in [open $input]
+  set out [open $output w]
+  set names {}
+  set header 1
+  set scaled 0
+  set section ""
+  while {[gets $in line] >= 0} {
+    if {$header && [regexp {^\*(\d+) (\S+)$} $line -> id name]} {
+      dict set names "*$id" $name
+    }
+    if {[regexp {^\*D_NET (\S+) (\S+)} $line -> id capacitance]} {
+      set header 0
+      set name [expr {[dict exists $names $id] ? [dict get $names $id] : $id}]
+      set scaled [dict exists $scaled_nets [string map {\\ {}} $name]]
+      if {$scaled} {
+        set line "*D_NET $id [expr {$capacitance * $scale}]"
+      }
+      set section ""
+    } elseif {$line eq "*CAP"} {
+      set section capacitance
+    } elseif {[string match {\*RES} $line] || [string match {\*END} $line] || [string match {\*CONN} $line]} {
+      set section ""
+    } elseif {$section eq "capacitance" && $scaled} {
+      if {![regexp {^(\d+) (\S+) (\S+)$} $line -> index node value]} {
+        puts "cannot run: unparsed capacitance line in the estimate: $line"
+        exit 2
+      }
+      set line "$index $node [expr {$value * $scale}]"
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+}
+
+proc estimate_from_placement {} {
+  global ndr_capacitance_scale
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+    }
+  }
+  set scaled_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+      dict set scaled_nets [$net getName] 1
+    }
+  }
+  if {[dict size $scaled_nets] == 0} {
+    puts "note: no clock net has a non-default rule; the plain estimate stands"
+  }
+  estimate_parasitics -placement
+  set direct [clock_sink_arrivals]
+  set plain [file tempfile plain_spef /tmp/clock_tree_estimate.spef]
+  close $plain
+  estimate_parasitics -placement -spef_file $plain_spef
+
+  # The round trip must give back the plain estimate before it is scaled.
+  read_spef $plain_spef
+  dict for {pin arrival} [clock_sink_arrivals] {
+    if {abs($arrival - [dict get $direct $pin]) > 0.05} {
+      puts "cannot run: the estimate read back from its SPEF moves $pin from [dict get $direct $pin] to $arrival ps"
+      exit 2
+    }
+  }
+  set latest 0.0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set latest [expr {max($latest, [dict get $direct [get_full_name $pin]])}]
+  }
+  global estimate_note
+  set estimate_note [format "clk insertion delay %.1f ps with every clock wire at the default rule, not judged;\n%d clock nets with a non-default rule" \
+    $latest [dict size $scaled_nets]]
+
+  set scaled_spef "${plain_spef}.scaled"
+  write_scaled_spef $plain_spef $scaled_spef $scaled_nets $ndr_capacitance_scale
+  read_spef $scaled_spef
+  file delete $plain_spef $scaled_spef
+}
+
 # Parasitics: the SPEF where one is given, extracted from routed wires, else
 # estimated from placement
 set routed 0
@@ -27,8 +129,8 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   set parasitics "extracted from the routing"
 } elseif {[file extension $design_input] eq ".odb"} {
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  estimate_from_placement
+  set parasitics "estimated from placement, non-default-rule clock wires at\n  [format %.2f $ndr_capacitance_scale] of the default capacitance"
 } else {
   set parasitics "none (netlist)"
 }
@@ -41,6 +143,9 @@ puts "design: $design_input"
 puts "corner: SS, late derate as the SDC sets it, propagated clocks, parasitics $parasitics"
 puts "latency of a sink: latest arrival of the clock's rising edge at the register's clock pin"
 puts "(flops, latches and SRAM clock pins); skew: largest less smallest latency over the sinks"
+if {[info exists estimate_note]} {
+  puts $estimate_note
+}
 
 if {[llength [get_clocks -quiet $limited_clock]] == 0} {
   puts "cannot run: the SDC defines no clock $limited_clock"
