@@ -252,6 +252,7 @@ module fbc_tb;
   bit feed_on = 1'b0;
   int feed_next = 0;
   int producer_rate = FULL;
+  int producer_interval = BLOCK_CYCLES;
   int producer_probability = 100;
   bit producer_valid_in_reset = 1'b1;
   int producer_tile = -1;
@@ -486,7 +487,7 @@ module fbc_tb;
     end
     offer = producer_tile >= 0 && (rst_n || producer_valid_in_reset);
     case (producer_rate)
-      QUARTER: offer = offer && cyc - last_input_edge >= BLOCK_CYCLES - 1;
+      QUARTER: offer = offer && cyc - last_input_edge >= producer_interval - 1;
       RANDOM: offer = offer && rnd_range(0, 99) < producer_probability;
       default: ;
     endcase
@@ -974,18 +975,24 @@ module fbc_tb;
     $display("FIGURE load_end_ns %0.1f", edge_ns(tiles[last_tile].first_offer));
   endtask
 
-  // A quarter of full load: one beat every BLOCK_CYCLES cycles, so that a block's four beats take four block periods
-  task automatic test_quarter();
+  // One beat every `interval` cycles. At BLOCK_CYCLES a block's four beats take four block periods, a quarter of
+  // the block path's full load. At 4 it is a quarter of the input port's rate, which at 8 lanes is half load.
+  task automatic test_quarter(int interval);
     int first_tile = tiles.size();
+    real cycles_per_beat;
     producer_rate = QUARTER;
+    producer_interval = interval;
     measure_latency = 1'b1;
     send_tiles(0, 4);
     wait_drain(1200 * BLOCK_CYCLES * 4);
-    if (input_stalls != 0) fail($sformatf("pix_ready was low in %0d cycles at quarter load", input_stalls));
+    if (input_stalls != 0) fail($sformatf("pix_ready was low in %0d cycles at one beat in %0d", input_stalls, interval));
     if (tiles.size() - first_tile != 4) begin
       fail("not every tile was sent");
       return;
     end
+    cycles_per_beat = real'(tiles[first_tile + 3].last_edge - tiles[first_tile + 1].last_edge) / 512;
+    if (cycles_per_beat != interval) fail($sformatf("%0.3f cycles a beat, not %0d", cycles_per_beat, interval));
+    $display("input %0.2f cycles a beat", cycles_per_beat);
     $display("FIGURE load_start_ns %0.1f", edge_ns(tiles[first_tile + 1].first_offer));
     $display("FIGURE load_end_ns %0.1f", edge_ns(tiles[first_tile + 3].first_offer));
     measure_latency = 1'b0;
@@ -1399,7 +1406,8 @@ module fbc_tb;
 
     case (test_name)
       "workload": test_workload();
-      "quarter": test_quarter();
+      "quarter": test_quarter(BLOCK_CYCLES);
+      "quarter_input": test_quarter(4);
       "idle": test_idle();
       "backpressure": test_backpressure();
       "registers": test_registers();
