@@ -284,17 +284,30 @@ check-scan-fails:
 	grep -q '^  chain  3: .* 32 of 64 bits wrong' $(CHECKS)/scan-fails.txt
 	grep -q '^chains_shifting 15 of 16' $(CHECKS)/scan-fails.txt
 
-# Activity from the workload, quarter and idle runs of the bench on the
-# stage's netlist, power at TT with the routed design's parasitics.
+# Activity from the bench's workload, idle and two quarter-load runs on the
+# stage's netlist (one beat in eight, and one input beat in four), power at TT
+# with the routed design's parasitics.
 check-power: $(CHECK_DB) $(CHECK_NETLIST)
 	@mkdir -p $(CHECKS)
 	$(PYTHON_EXE) scripts/check_power.py $(CHECKS)/power $(CHECK_DB) --netlist $(CHECK_NETLIST) \
 	  $$([ $(CHECK_STAGE) = final ] && [ -f $(FINAL_SPEF) ] && echo --spef $(FINAL_SPEF)) 2>&1 | tee $(CHECKS)/power.txt
 
+# An ungated design misses every limit. A gated one whose power follows the
+# load meets idle and one beat in eight, and misses only at one input beat in four.
 check-power-fails:
 	@mkdir -p $(CHECKS)
 	$(PYTHON_EXE) scripts/check_power.py $(CHECKS)/power-bad tests/cases/power_bad.v --sdc tests/cases/power_bad.sdc \
-	  --saif tests/cases/power_bad.workload.saif tests/cases/power_bad.quarter.saif tests/cases/power_bad.idle.saif \
+	  --saif $(foreach run,workload quarter quarter_input idle,tests/cases/power_bad.$(run).saif) \
 	  --scope power_bad --top power_bad > $(CHECKS)/power-fails.txt 2>&1; \
 	  status=$$?; cat $(CHECKS)/power-fails.txt; [ $$status -eq 1 ]
-	grep -q '^idle_power_pct 43.1 of full load, limit 15' $(CHECKS)/power-fails.txt
+	grep -q '^idle_power_pct 43.1 of full load, limit 15, missed' $(CHECKS)/power-fails.txt
+	grep -q '^quarter_power_pct 57.3 of full load, limit 40, missed' $(CHECKS)/power-fails.txt
+	grep -q '^quarter_input_power_pct 71.6 of full load, limit 40, missed' $(CHECKS)/power-fails.txt
+	$(PYTHON_EXE) scripts/check_power.py $(CHECKS)/power-load-bad tests/cases/power_load_bad.v --sdc tests/cases/power_bad.sdc \
+	  --saif $(foreach run,workload quarter quarter_input idle,tests/cases/power_load_bad.$(run).saif) \
+	  --scope power_load_bad --top power_load_bad > $(CHECKS)/power-load-fails.txt 2>&1; \
+	  status=$$?; cat $(CHECKS)/power-load-fails.txt; [ $$status -eq 1 ]
+	grep -q '^idle_power_pct 3.1 of full load, limit 15, met' $(CHECKS)/power-load-fails.txt
+	grep -q '^quarter_power_pct 31.7 of full load, limit 40, met' $(CHECKS)/power-load-fails.txt
+	grep -q '^quarter_input_power_pct 58.2 of full load, limit 40, missed' $(CHECKS)/power-load-fails.txt
+	grep -q '^missed: quarter load, one input beat in four (specification)' $(CHECKS)/power-load-fails.txt

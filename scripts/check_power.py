@@ -13,13 +13,23 @@ from netlist_tools import legal_copy, note_renamed  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 SRAM_MODEL = ROOT / "sim/fakeram7_64x256.sv"
-LIMITS = {"idle": 0.15, "quarter": 0.40}
 
-# Bench run and the FIGURE names that bound its window
+# Bench run, the FIGURE names that bound its window, and its input rate in
+# cycles a beat where the run fixes one
 RUNS = {
-    "workload": ("load_start_ns", "load_end_ns"),
-    "quarter": ("load_start_ns", "load_end_ns"),
-    "idle": ("idle_start_ns", "idle_end_ns"),
+    "workload": ("load_start_ns", "load_end_ns", None),
+    "quarter": ("load_start_ns", "load_end_ns", 8),
+    "quarter_input": ("load_start_ns", "load_end_ns", 4),
+    "idle": ("idle_start_ns", "idle_end_ns", None),
+}
+
+# The specification defines quarter load as one input beat in four, so that
+# run is held to the quarter-load limit. The run at one beat in eight, a
+# quarter of full load at 8 lanes, is held to the same limit.
+LIMITS = {
+    "idle": (0.15, "idle"),
+    "quarter": (0.40, "quarter load, one beat in eight (a quarter of full load at 8 lanes)"),
+    "quarter_input": (0.40, "quarter load, one input beat in four (specification)"),
 }
 VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN", "-o", "sim"]
@@ -79,9 +89,14 @@ def simulate(folder, bench, replay, name):
     if "BENCH PASS" not in text or "BENCH FAIL" in text:
         cannot_run(f"the {name} run fails on the netlist; see {log}")
     figures = dict(re.findall(r"^FIGURE (\w+) ([-\d.]+)$", text, re.M))
-    start_name, end_name = RUNS[name]
+    start_name, end_name, interval = RUNS[name]
     if start_name not in figures or end_name not in figures:
         cannot_run(f"the {name} run prints no FIGURE {start_name} and {end_name}")
+    if interval is not None:
+        rate = re.search(r"^input ([\d.]+) cycles a beat$", text, re.M)
+        if not rate or float(rate.group(1)) != interval:
+            cannot_run(f"the {name} run should offer one beat in {interval} cycles but prints "
+                       f"{rate.group(0) if rate else 'no input rate'}")
     start, end = float(figures[start_name]), float(figures[end_name])
     if end <= start:
         cannot_run(f"the {name} window {start} to {end} ns is empty")
@@ -98,16 +113,16 @@ def simulate(folder, bench, replay, name):
     windowed(raw, saif, start, end)
     raw.unlink()
     capture.unlink()
-    print(f"  {name:9} window {start:8.1f} to {end:8.1f} ns, replay matched the bench at {found.group(1)} edges")
+    print(f"  {name:13} window {start:8.1f} to {end:8.1f} ns, replay matched the bench at {found.group(1)} edges")
     return saif
 
 
-def report_power(folder, design, sdc, spef, saifs, scope, top):
+def report_power(folder, design, sdc, spef, saifs, scope, top, threads):
     environment = os.environ | {"CHECK_DESIGN": str(design), "CHECK_SDC": str(sdc), "CHECK_SPEF": str(spef or ""),
                                 "CHECK_SCOPE": scope, "DESIGN": top,
                                 "CHECK_SAIFS": " ".join(f"{name} {path}" for name, path in saifs.items())}
     log = folder / "power.log"
-    result = subprocess.run(["openroad", "-threads", "4", "-no_init", "-no_splash", "-exit",
+    result = subprocess.run(["openroad", "-threads", str(threads), "-no_init", "-no_splash", "-exit",
                              str(ROOT / "scripts/power_report.tcl")], capture_output=True, text=True, cwd=ROOT,
                             env=environment)
     log.write_text(result.stdout + result.stderr)
@@ -138,11 +153,11 @@ def main():
     parser.add_argument("--netlist", type=Path, help="the design's netlist, simulated for the activity")
     parser.add_argument("--spef", type=Path)
     parser.add_argument("--sdc", type=Path, default=ROOT / "constraints/func.sdc")
-    parser.add_argument("--saif", nargs=3, metavar=("WORKLOAD", "QUARTER", "IDLE"), type=Path,
+    parser.add_argument("--saif", nargs=4, metavar=("WORKLOAD", "QUARTER", "QUARTER_INPUT", "IDLE"), type=Path,
                         help="activity files instead of simulating the netlist")
     parser.add_argument("--scope", default="fbc_replay_tb/dut")
     parser.add_argument("--top", default="fbc")
-    parser.add_argument("--threads", type=int, default=2, help="for each of the two builds")
+    parser.add_argument("--threads", type=int, default=2, help="for the two builds together, and for the power report")
     arguments = parser.parse_args()
     folder = arguments.folder.resolve()
     folder.mkdir(parents=True, exist_ok=True)
@@ -166,29 +181,33 @@ def main():
             cannot_run(result.stderr.strip() or result.stdout.strip())
         print(f"activity: the bench's runs on {arguments.netlist}, cells from Liberty, without delays,")
         print("replayed for SAIF over each run's FIGURE window")
-        bench, replay = build(folder, netlist, models, arguments.threads)
+        bench, replay = build(folder, netlist, models, max(1, arguments.threads // 2))
         saifs = {name: simulate(folder, bench, replay, name) for name in RUNS}
 
     powers, parasitics = report_power(folder, arguments.design.resolve(), arguments.sdc.resolve(),
                                       arguments.spef.resolve() if arguments.spef else None, saifs, arguments.scope,
-                                      arguments.top)
+                                      arguments.top, arguments.threads)
     print(f"power at TT from OpenSTA, parasitics {parasitics}; standard cells are the total less the SRAM")
     print("macros (and pads); milliwatts:")
-    print(f"  {'run':9} {'total':>9} {'macros':>9} {'cells':>9} {'clock':>9} {'pins annotated':>15}")
+    print(f"  {'run':13} {'total':>9} {'macros':>9} {'cells':>9} {'clock':>9} {'pins annotated':>15}")
     cells = {}
     for name in RUNS:
         power = powers[name]
         cells[name] = power["Total"] - power["Macro"] - power["Pad"]
-        print(f"  {name:9} {1e3 * power['Total']:9.3f} {1e3 * power['Macro']:9.3f} {1e3 * cells[name]:9.3f} "
+        print(f"  {name:13} {1e3 * power['Total']:9.3f} {1e3 * power['Macro']:9.3f} {1e3 * cells[name]:9.3f} "
               f"{1e3 * power['Clock']:9.3f} {100 * power['annotated']:14.1f}%")
     if cells["workload"] <= 0:
         cannot_run("the full-load run draws no standard-cell power")
-    failed = False
-    for name, limit in LIMITS.items():
+    missed = []
+    for name, (limit, label) in LIMITS.items():
         ratio = cells[name] / cells["workload"]
-        print(f"{name}_power_pct {100 * ratio:.1f} of full load, limit {100 * limit:.0f}")
-        failed |= ratio > limit
-    if failed:
+        verdict = "missed" if ratio > limit else "met"
+        print(f"{name}_power_pct {100 * ratio:.1f} of full load, limit {100 * limit:.0f}, {verdict}: {label}")
+        if ratio > limit:
+            missed.append(f"{label} draws {100 * ratio:.1f}% of full load, over the limit of {100 * limit:.0f}%")
+    if missed:
+        for line in missed:
+            print(f"missed: {line}")
         print("FAIL")
         sys.exit(1)
     print("PASS")
