@@ -672,13 +672,16 @@ The results are kept in the README and in the run records, not here.
      - sign-off ir
    * - idle and quarter-load power
      - 15% and 40% of full load, standard cells, TT, routed netlist
-     - project script on the workload, quarter and idle runs
+     - project script on the workload, idle and both quarter-load runs
    * - scan
      - 16 chains, shift at 100 MHz
      - project shift simulation through every chain
 
-Quarter load is specified as one input beat in four, which is a
-quarter of full load at 16 lanes, where full load is one beat a cycle. At 8
-lanes full load is one beat in two, so the quarter run offers one beat every
-``64 / LANES`` cycles (one in eight), which is a quarter of full load. One beat
-in four would be half load here.
+The specification defines quarter load as one input beat in four. At 16
+lanes that is a quarter of full load, which is one beat a cycle, but at 8
+lanes full load is one beat in two, so one beat in four is half of it. The
+power check therefore keeps two quarter-load runs. One offers a beat every
+``64 / LANES`` cycles (one in eight), a quarter of this block's full load. The
+other offers one input beat in four, as the specification words it, and since
+the limit is stated for quarter load so defined, the target is judged on that
+run. Both are held to 40% of full load, and a miss in either fails the check.
