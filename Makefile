@@ -122,6 +122,29 @@ $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* $(call timed,views_$*) $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
 
+# Hand-off notes
+# Insertion delay, mean latency and skew of both clocks on the final block at
+# each corner, for the integrator's balancing; reported, not judged.
+.PHONY: clock-insertion
+clock-insertion: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/clock-insertion.txt
+	for corner in SS TT FF; do \
+	  CHECK_DESIGN=$(BUILD)/final/$(DESIGN).odb CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(FINAL_SPEF) CHECK_CORNER=$$corner \
+	  $(OPENROAD) scripts/clock_insertion.tcl 2>&1 | grep -v '^\[INFO' | tee -a $(CHECKS)/clock-insertion.txt || exit 1; \
+	done
+
+# The window around each clk edge at the pin in which scan_en may not change,
+# which the shift constraints leave untimed by holding it at 1
+.PHONY: scan-enable-timing
+scan-enable-timing: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/scan-enable-timing.txt
+	for corner in SS TT FF; do \
+	  CHECK_DESIGN=$(BUILD)/final/$(DESIGN).odb CHECK_SDC=constraints/shift.sdc CHECK_SPEF=$(FINAL_SPEF) CHECK_CORNER=$$corner \
+	  $(OPENROAD) scripts/scan_enable_timing.tcl 2>&1 | grep -v '^\[INFO' | tee -a $(CHECKS)/scan-enable-timing.txt || exit 1; \
+	done
+
 # Sign-off
 # The run empties its folder first, so its stamp and log stand beside it. The
 # log is kept when the verdict fails, so that make runs it again only when one
