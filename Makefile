@@ -123,6 +123,11 @@ $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl
 	VIEW_CORNER=$* $(call timed,views_$*) $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
 
 # Hand-off notes
+# The outline, pin and supply tables, generated from the abstract
+.PHONY: pin-map
+pin-map: $(BUILD)/views/$(DESIGN)_SS.lib
+	$(PYTHON_EXE) scripts/pin_map.py $(BUILD)/views/$(DESIGN).lef doc/handoff.rst
+
 # Insertion delay, mean latency and skew of both clocks on the final block at
 # each corner, for the integrator's balancing; reported, not judged.
 .PHONY: clock-insertion

@@ -40,6 +40,7 @@ The RTL (rtl/ and design.json) is frozen at commit 31429ec, its last change; eve
 - doc/plan.rst: the plan, with the pipeline, floorplan, clocking and power grid.
 - doc/interface.rst: everything seen at the ports and registers, the arithmetic of the modes and the code-word layouts.
 - doc/design_review.rst: the review table.
+- doc/handoff.rst: the hand-off notes for the SoC, with the pin map, clock latencies, supplies, port budgets, resets, power, test interface and open items.
 - runs/: the table of runs and a record of each.
 
 ## Building
@@ -52,6 +53,7 @@ The tools the project needs are on the machine: `signoff` (the project's sign-of
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make finish` | one stage each, into build/fbc/STAGE/; a stage reruns when the content of its inputs changes |
 | `make views` | the hand-off views in build/fbc/views/: abstract LEF, SDC and a Liberty model at SS, TT and FF, beside the final database, netlist, SPEF and GDS in build/fbc/final/ |
 | `make check-targets`, `make check-fails` | the project's checks of the targets that sign-off does not measure, and each check rejecting its bad input |
+| `make pin-map`, `make clock-insertion`, `make scan-enable-timing` | the hand-off notes' pin tables from the abstract, and the clock latencies and `scan_en` window that they give, on the final block at SS, TT and FF |
 | `make signoff` | the whole flow to GDS, a full `signoff run` and the project's checks |
 | `python3 model/generate_cases.py` | regenerates the test vectors in tests/cases/ |
 
