@@ -136,7 +136,7 @@ clock-insertion: $(BUILD)/final/$(DESIGN).odb
 	@rm -f $(CHECKS)/clock-insertion.txt
 	for corner in SS TT FF; do \
 	  CHECK_DESIGN=$(BUILD)/final/$(DESIGN).odb CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(FINAL_SPEF) CHECK_CORNER=$$corner \
-	  $(OPENROAD) scripts/clock_insertion.tcl 2>&1 | grep -v '^\[INFO' | tee -a $(CHECKS)/clock-insertion.txt || exit 1; \
+	  $(OPENROAD) scripts/check_clock_tree.tcl 2>&1 | grep -v '^\[INFO' | tee -a $(CHECKS)/clock-insertion.txt || exit 1; \
 	done
 
 # The window around each clk edge at the pin in which scan_en may not change,

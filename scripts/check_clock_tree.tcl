@@ -5,7 +5,14 @@ if {![file exists $design_input]} {
   puts "cannot run: $design_input does not exist"
   exit 2
 }
-set ::env(CORNERS) SS
+# The limits apply at SS; the other corners are reported for balancing at the
+# top.
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "SS"}]
+if {$corner ni {SS TT FF}} {
+  puts "cannot run: corner $corner is not one of SS, TT and FF"
+  exit 2
+}
+set ::env(CORNERS) $corner
 source flow/setup.tcl
 
 set clock_tree_built 1
@@ -140,7 +147,7 @@ set skew_limit 80.0
 set limited_clock clk
 
 puts "design: $design_input"
-puts "corner: SS, late derate as the SDC sets it, propagated clocks, parasitics $parasitics"
+puts "corner: $corner, late derate as the SDC sets it, propagated clocks, parasitics $parasitics"
 puts "latency of a sink: latest arrival of the clock's rising edge at the register's clock pin"
 puts "(flops, latches and SRAM clock pins); skew: largest less smallest latency over the sinks"
 if {[info exists estimate_note]} {
@@ -164,12 +171,14 @@ foreach clock [get_clocks *] {
   set latest ""
   set earliest_early ""
   set macros 0
+  set total 0.0
   foreach pin $sinks {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || $arrival > 1e6} {
       puts "cannot run: no arrival of $name at [get_full_name $pin]"
       exit 2
     }
+    set total [expr {$total + $arrival}]
     if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
       incr macros
     }
@@ -191,7 +200,8 @@ foreach clock [get_clocks *] {
   puts [format "  latest   %6.1f ps at %s" {*}$latest]
   puts [format "  spread with the early derate on the earliest sink %.1f ps, not judged" \
     [expr {[lindex $latest 0] - $earliest_early}]]
-  if {$name eq $limited_clock} {
+  puts [format "  mean     %6.1f ps" [expr {$total / [llength $sinks]}]]
+  if {$name eq $limited_clock && $corner eq "SS"} {
     puts [format "insertion_delay_%s_ps %.1f, limit %.0f" $name $insertion $insertion_limit]
     puts [format "skew_%s_ps %.1f, limit %.0f" $name $skew $skew_limit]
     if {$insertion > $insertion_limit || $skew > $skew_limit} {
@@ -202,6 +212,10 @@ foreach clock [get_clocks *] {
   }
 }
 
+if {$corner ne "SS"} {
+  puts "reported only: the limits apply at SS"
+  exit 0
+}
 if {$failures > 0} {
   puts "FAIL"
   exit 1
