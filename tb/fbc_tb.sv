@@ -602,6 +602,7 @@ module fbc_tb;
   int mask_event_index = -1;
   int ack_cycles_max_fast = 0;
   int ack_cycles_max_counter = 0;
+  int reads_in_core_reset = 0;
   event cfg_req_raised;
   event cfg_ack_seen;
 
@@ -698,7 +699,7 @@ module fbc_tb;
     end else if (current.addr == 0) begin
       if (cfg_rdata !== {28'b0, register_mask}) fail($sformatf("MODE_MASK read %h, expected %h", cfg_rdata, register_mask));
     end else if (counter) begin
-      check_counter(current.addr - 4, cfg_rdata, req_edge, cyc);
+      check_counter(current.addr - 4, cfg_rdata, req_edge, cyc, !rst_n && core_resets == req_core_resets + 1);
     end else if (cfg_rdata !== 32'b0) begin
       fail($sformatf("read of unlisted address %0d gave %h", current.addr, cfg_rdata));
     end
@@ -706,6 +707,8 @@ module fbc_tb;
 
   // A counter read returns a value held at some edge between request and acknowledge. Within a reset
   // epoch the count lies between the words already offered and the blocks that could have been read.
+  // A read that waits for the core completes only after rst_n rises, so one acknowledged while rst_n
+  // is low had its acknowledge on the way when the reset fell, and returns a count from before it.
   function automatic bit mode_possible(int gid, int mode, longint high);
     int tile = gid / 64;
     logic [7:0] set;
@@ -716,9 +719,10 @@ module fbc_tb;
     return 1'b0;
   endfunction
 
-  task automatic check_counter(int mode, logic [31:0] value, longint window_low, longint window_high);
+  task automatic check_counter(int mode, logic [31:0] value, longint window_low, longint window_high, bit before_reset);
     string ranges = "";
-    for (int e = 0; e <= epoch; e++) begin
+    if (before_reset) reads_in_core_reset++;
+    for (int e = 0; e <= (before_reset ? epoch - 1 : epoch); e++) begin
       longint low = window_low > epoch_start[e] ? window_low : epoch_start[e];
       longint high = window_high < epoch_end[e] ? window_high : epoch_end[e];
       longint count_low = 0;
@@ -735,7 +739,8 @@ module fbc_tb;
       if (value >= count_low && value <= count_high) return;
       ranges = {ranges, $sformatf(" [%0d, %0d]", count_low, count_high)};
     end
-    fail($sformatf("BLOCK_COUNT_%0d read %0d, outside the counts held during the read:%s", mode, value, ranges));
+    fail($sformatf("BLOCK_COUNT_%0d read %0d, outside the counts held during the read%s:%s", mode, value,
+                   before_reset ? " before the core reset that it completed in" : "", ranges));
   endtask
 
   task automatic cfg_post(bit we, logic [3:0] addr, logic [31:0] wdata);
@@ -1317,6 +1322,8 @@ module fbc_tb;
     ready_mode = HIGH;
     wait_drain(4000);
     read_all_registers();
+    $display("%0d counter reads acknowledged while rst_n was low", reads_in_core_reset);
+    if (reads_in_core_reset == 0) fail("no counter read was acknowledged during a core reset");
   endtask
 
   task automatic test_case_masks(int passes);
