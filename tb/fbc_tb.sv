@@ -721,6 +721,7 @@ module fbc_tb;
 
   task automatic check_counter(int mode, logic [31:0] value, longint window_low, longint window_high, bit before_reset);
     string ranges = "";
+    string when = "";
     if (before_reset) reads_in_core_reset++;
     for (int e = 0; e <= (before_reset ? epoch - 1 : epoch); e++) begin
       longint low = window_low > epoch_start[e] ? window_low : epoch_start[e];
@@ -739,8 +740,8 @@ module fbc_tb;
       if (value >= count_low && value <= count_high) return;
       ranges = {ranges, $sformatf(" [%0d, %0d]", count_low, count_high)};
     end
-    fail($sformatf("BLOCK_COUNT_%0d read %0d, outside the counts held during the read%s:%s", mode, value,
-                   before_reset ? " before the core reset that it completed in" : "", ranges));
+    if (before_reset) when = " before the core reset that it completed in";
+    fail($sformatf("BLOCK_COUNT_%0d read %0d, outside the counts held during the read%s:%s", mode, value, when, ranges));
   endtask
 
   task automatic cfg_post(bit we, logic [3:0] addr, logic [31:0] wdata);
