@@ -84,3 +84,46 @@ reason = "MODE_MASK takes only bits 2 to 0 of a write and every other register i
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# Faults
+# Each patch takes out the fix of a serious row of the design review, and the
+# run or check that the review names for the row must catch it.
+[[fault]]
+patch = "tests/faults/r1_counters_on_cfg_clk.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/r2_codes_held_once.patch"
+fails = "bench:run/test=alternating"
+
+[[fault]]
+patch = "tests/faults/r3_queue_depth_rounded_down.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/r4_registered_out_ready.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/r5_gates_without_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/r6_synchronous_reset_assertion.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/r7_mask_not_resent.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/r7_mask_applied_mid_tile.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/r16_toggle_taken_in_config_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/r17_snapshot_reset.patch"
+fails = "bench:run/test=resets"
