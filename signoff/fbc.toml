@@ -127,3 +127,12 @@ fails = "bench:run/test=resets"
 [[fault]]
 patch = "tests/faults/r17_snapshot_reset.patch"
 fails = "bench:run/test=resets"
+
+# The clock tree is rebuilt from the placed database with the patched flow,
+# and the project's clock-tree check judges it at SS against 350 ps and 80 ps.
+[[fault]]
+patch = "tests/faults/r8_clock_tree_without_trunk.patch"
+build = "make cts THREADS=2"
+command = "make -s check-clock-tree CLOCK_TREE_STAGES=cts THREADS=2"
+says = "FAIL"
+needs = ["build/fbc/synth/fbc.v", "build/fbc/floorplan/fbc.odb", "build/fbc/place/fbc.odb", "build/fbc/cts/fbc.odb"]
