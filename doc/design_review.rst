@@ -5,7 +5,9 @@ The plan was reviewed against the requirements from three sides: ordinary
 operation, limits and errors, and the budgets. Each fault below was shown with
 a concrete case worked through the plan. The last two rows came from a second
 reading of the reset cases. Every row's fix is in the design, and none eases a
-requirement. A ``+test=`` entry names a run of the top-level testbench.
+requirement. A ``+test=`` entry names a run of the top-level testbench. A
+fault is a patch in sign-off's faults check that takes the row's fix out
+again, and the run or check beside it must then fail.
 
 The plan was written for 16 lanes, and ``LANES`` is now 8, so a block takes
 8 cycles and a block's read comes 20 cycles before its first beat. The rows
@@ -29,7 +31,8 @@ row gives it at 8 lanes, with the 16-lane case in which it was found.
      - serious
      - Count on ``clk`` behind a clock gate, and read through a snapshot
        under a request/acknowledge handshake.
-     - ``+test=registers``, ``+test=workload`` (counts against the model)
+     - ``+test=registers``, ``+test=workload`` (counts against the model);
+       fault ``r1_counters_on_cfg_clk``
    * - R2
      - A block's words are complete before its mode is known, while the next
        block's words are being built. One word register per encoder sends a
@@ -37,7 +40,7 @@ row gives it at 8 lanes, with the 16-lane case in which it was found.
      - serious
      - Each encoder keeps the words of every undecided block, and the packer
        selects the words of the block whose mode it holds.
-     - ``+test=alternating``
+     - ``+test=alternating``; fault ``r2_codes_held_once``
    * - R3
      - A slot is held from the read until the word's last beat has left,
        L + 4 + r cycles. At 8 lanes (L = 20, one credit register) three
@@ -46,20 +49,22 @@ row gives it at 8 lanes, with the 16-lane case in which it was found.
      - serious
      - Queue depth ceil((L + 4 + r) / C) with C = 64 / ``LANES``, computed
        from the pipeline: four words at 8 lanes, six at 16.
-     - ``+test=workload`` (exactly 8.0 cycles a block)
+     - ``+test=workload`` (exactly 8.0 cycles a block); fault
+       ``r3_queue_depth_rounded_down``
    * - R4
      - With ``out_ready`` 1, 0, 1, 1 and a sender that advances on last
        cycle's ready, beat 1 is skipped and beat 2 repeated.
      - serious
      - Current-beat and next-beat registers at the east pins, selected by the
        live ``out_ready``.
-     - ``+test=backpressure``
+     - ``+test=backpressure``; fault ``r4_registered_out_ready``
    * - R5
      - A reset with a word half sent leaves the beat counter behind a closed
        gate, so ``out_last`` comes on the wrong beat afterwards.
      - serious
      - The synchronized reset is ORed into every clock-gate enable.
-     - ``+test=resets``, four-state simulation from a random start
+     - ``+test=resets``, four-state simulation from a random start; fault
+       ``r5_gates_without_reset``
    * - R6
      - A plain two-flop synchronizer lets three pixel beats in after
        ``rst_n`` falls, and without a clock the handshake outputs keep a
@@ -68,14 +73,16 @@ row gives it at 8 lanes, with the 16-lane case in which it was found.
      - Synchronizers assert at once and release on the clock, and the
        synchronized resets force ``pix_ready``, ``out_valid`` and ``cfg_ack``
        low directly.
-     - ``+test=resets``, four-state simulation with the clock stopped
+     - ``+test=resets``, four-state simulation with the clock stopped;
+       fault ``r6_synchronous_reset_assertion``
    * - R7
      - After a core reset alone the core's mask differs from the register, and
        a mask crossing bit by bit can show 1010 between 1011 and 1100.
      - serious
      - The mask crosses as held data announced by a toggle, is sent again
        when either domain leaves reset, and applies from a tile's first read.
-     - ``+test=registers``, ``+test=resets``
+     - ``+test=registers``, ``+test=resets``; faults
+       ``r7_mask_applied_mid_tile``, ``r7_mask_not_resent``
    * - R8
      - An unrepeated north leg of 272 um on M5 takes about 200 ps of wire
        delay, and the tree comes to about 417 ps at SS. The 8-lane outline
@@ -84,7 +91,8 @@ row gives it at 8 lanes, with the 16-lane case in which it was found.
      - serious
      - North leg on M7 with one repeater, strong SLVT trunk buffers from a
        clock-buffer list, LVT flops, one buffer level below each gate.
-     - project clock-tree script at SS, sign-off timing
+     - project clock-tree script at SS, sign-off timing; fault
+       ``r8_clock_tree_without_trunk``
    * - R9
      - At 12 lanes a 16-sample row does not split evenly and 64/12 is not a
        whole number of cycles.
@@ -144,7 +152,7 @@ row gives it at 8 lanes, with the 16-lane case in which it was found.
      - While the synchronized register-port reset is asserted the core keeps
        its mask and ignores the toggle. The toggle path is one stage longer,
        and the stored toggle is realigned before the resend is accepted.
-     - ``+test=resets``
+     - ``+test=resets``; fault ``r16_toggle_taken_in_config_reset``
    * - R17
      - A core reset while a counter read's acknowledge is crossing clears the
        snapshot, whose gate the reset forces open, at a ``clk`` edge while
@@ -153,4 +161,4 @@ row gives it at 8 lanes, with the 16-lane case in which it was found.
      - The snapshot is left out of the core reset and of its gate's reset
        term and loads only for a request, and the minimum core reset
        outlasts a capture under way.
-     - ``+test=resets``
+     - ``+test=resets``; fault ``r17_snapshot_reset``
