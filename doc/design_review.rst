@@ -81,8 +81,9 @@ row gives it at 8 lanes, with the 16-lane case in which it was found.
      - serious
      - The mask crosses as held data announced by a toggle, is sent again
        when either domain leaves reset, and applies from a tile's first read.
-     - ``+test=registers``, ``+test=resets``; faults
-       ``r7_mask_applied_mid_tile``, ``r7_mask_not_resent``
+     - ``+test=registers``, ``+test=resets``, sign-off crossings; faults
+       ``r7_mask_applied_mid_tile``, ``r7_mask_not_resent``,
+       ``r7_mask_sampled_bitwise``
    * - R8
      - An unrepeated north leg of 272 um on M5 takes about 200 ps of wire
        delay, and the tree comes to about 417 ps at SS. The 8-lane outline

@@ -120,6 +120,14 @@ fails = "bench:run/test=resets"
 patch = "tests/faults/r7_mask_applied_mid_tile.patch"
 fails = "bench:run/test=registers"
 
+# A mask taken bit by bit tears only between real clock edges, so the bench
+# can't see it; the crossings check judges the synthesized netlist instead.
+[[fault]]
+patch = "tests/faults/r7_mask_sampled_bitwise.patch"
+build = "make synth && openroad -threads 2 -no_init -no_splash -exit tests/faults/netlist_database.tcl"
+fails = "crossings:qualified/register_port.mask"
+needs = ["build/fbc/synth/fbc.v", "build/fbc/final/fbc.odb"]
+
 [[fault]]
 patch = "tests/faults/r16_toggle_taken_in_config_reset.patch"
 fails = "bench:run/test=resets"
