@@ -339,3 +339,35 @@ check-power-fails:
 	grep -q '^quarter_power_pct 31.7 of full load, limit 40, met' $(CHECKS)/power-load-fails.txt
 	grep -q '^quarter_input_power_pct 58.2 of full load, limit 40, missed' $(CHECKS)/power-load-fails.txt
 	grep -q '^missed: quarter load, one input beat in four (specification)' $(CHECKS)/power-load-fails.txt
+
+# Reports
+# Setup at SS and hold at FF of the final database by class of endpoint, and
+# the hold buffers of each class by the stage that made them. The timing
+# sessions run one after another, each with one corner, as sign-off times.
+# The final stage adds no cell, so a hold buffer that the global-route
+# database lacks comes from the ECO.
+MARGINS := $(CHECKS)/margins
+MARGIN_SESSIONS := func:SS:setup func:FF:hold shift:FF:hold
+MARGIN_INPUTS := $(BUILD)/final/$(DESIGN).odb $(FINAL_SPEF) $(BUILD)/cts/$(DESIGN).odb $(BUILD)/groute/$(DESIGN).odb \
+  constraints/func.sdc constraints/shift.sdc flow/setup.tcl scripts/margins.tcl scripts/margins.py \
+  scripts/hold_buffer_stages.py runs/signoff.csv
+
+.PHONY: report-margins
+report-margins: $(CHECKS)/margins.txt
+
+$(CHECKS)/margins.txt: $(MARGIN_INPUTS)
+	@mkdir -p $(MARGINS)
+	@rm -f $@
+	for session in $(MARGIN_SESSIONS); do \
+	  IFS=: read mode corner side <<< $$session; \
+	  CHECK_DESIGN=$(BUILD)/final/$(DESIGN).odb CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=constraints/$$mode.sdc \
+	  CHECK_CORNER=$$corner CHECK_SIDE=$$side CHECK_OUTPUT=$(MARGINS)/$${mode}_$${corner}_$$side \
+	  $(OPENROAD) scripts/margins.tcl > $(MARGINS)/$${mode}_$${corner}_$$side.log 2>&1 || \
+	  { tail -n 20 $(MARGINS)/$${mode}_$${corner}_$$side.log; exit 1; }; \
+	done
+	$(OPENROAD_PYTHON) scripts/hold_buffer_stages.py $(MARGINS)/hold_buffer_stages.tsv \
+	  eco=$(BUILD)/final/$(DESIGN).odb cts=$(BUILD)/cts/$(DESIGN).odb groute=$(BUILD)/groute/$(DESIGN).odb \
+	  > $(MARGINS)/hold_buffer_stages.log 2>&1 || { cat $(MARGINS)/hold_buffer_stages.log; exit 1; }
+	$(PYTHON_EXE) scripts/margins.py $(MARGINS) --record runs/signoff.csv > $@.new
+	mv $@.new $@
+	cat $@

@@ -54,6 +54,7 @@ The tools the project needs are on the machine: `signoff` (the project's sign-of
 | `make views` | the hand-off views in build/fbc/views/: abstract LEF, SDC and a Liberty model at SS, TT and FF, beside the final database, netlist, SPEF and GDS in build/fbc/final/ |
 | `make check-targets`, `make check-fails` | the project's checks of the targets that sign-off does not measure, and each check rejecting its bad input |
 | `make pin-map`, `make clock-insertion`, `make scan-enable-timing` | the hand-off notes' pin tables from the abstract, and the clock latencies and `scan_en` window that they give, on the final block at SS, TT and FF |
+| `make report-margins` | setup at SS and hold at FF of the final database by class of endpoint, and the hold buffers of each class, in build/fbc/checks/margins.txt |
 | `make signoff` | the whole flow to GDS, a full `signoff run` and the project's checks |
 | `python3 model/generate_cases.py` | regenerates the test vectors in tests/cases/ |
 
