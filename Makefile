@@ -23,7 +23,8 @@ include flow/ci.mk
 NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
 export DESIGN BUILD NETLIST FUNC_SDC
 
-.PHONY: all floorplan place cts groute route eco finish views signoff picture ci-flow check-floorplan check-floorplan-fails stage-inputs
+.PHONY: all floorplan place cts groute route eco finish views update-views handoff signoff picture ci-flow check-floorplan \
+  check-floorplan-fails stage-inputs
 all: finish views
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
@@ -114,13 +115,70 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
 	$(call timed,stream) klayout -b -r flow/stream.py -rd definition=$(BUILD)/final/$(DESIGN).def -rd output=$@ \
 	  2>&1 | tee $(@D)/stream.log
 
-# Hand-off views beside the final database, netlist, parasitics and GDS: the
-# abstract, the constraints and a timing model at each corner
+# The final stage writes its DEF, netlist and parasitics beside the database.
+$(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef: $(BUILD)/final/$(DESIGN).odb
+	@test -f $@
+
+# Hand-off views
+# The constraints of each mode with the abstract, then the timing model of
+# each corner in a late and an early view, each in an OpenROAD session of
+# its own. The models take their clocks, drivers, loads and derates from the
+# functional constraints as written here.
+VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl
+VIEW_MODES := func shift
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+VIEW_EARLY_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner)_early.lib)
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) \
+  $(VIEW_MODELS) $(VIEW_EARLY_MODELS)
+VIEWS_INPUTS := $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef $(FUNC_SDC) constraints/shift.sdc \
+  flow/setup.tcl flow/views.tcl flow/timing_model.py
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/inputs.sha256: $(VIEWS_INPUTS) stage-inputs
 	@mkdir -p $(@D)
+	@sha256sum $(VIEWS_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/inputs.sha256
+	VIEW_MODE=func VIEW_SDC=$(FUNC_SDC) $(call timed,views_func) $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views_func.log
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_func.sdc
+	@test -f $@
+$(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/inputs.sha256
+	VIEW_MODE=shift VIEW_SDC=constraints/shift.sdc $(call timed,views_shift) $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views_shift.log
+$(VIEW_MODELS): $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/inputs.sha256 $(VIEWS)/$(DESIGN)_func.sdc
 	VIEW_CORNER=$* $(call timed,views_$*) $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
+$(VIEW_EARLY_MODELS): $(VIEWS)/$(DESIGN)_%_early.lib: $(VIEWS)/$(DESIGN)_%.lib
+	@test -f $@
+
+# The committed copies in views/, which sign-off compares with the ones just
+# built
+update-views: $(VIEW_FILES)
+	cp $(VIEW_FILES) views/
+
+# Hand-off
+# The final database's netlist, DEF, GDS and parasitics with the views, in
+# one folder with the size and checksum of each file. The kit has one set of
+# extraction rules (rcx_patterns.rules, one density model), so one SPEF serves
+# SS, TT and FF.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds \
+  $(BUILD)/final/$(DESIGN).spef $(VIEW_FILES)
+
+handoff: check-names $(HANDOFF)/manifest.txt
+
+$(HANDOFF)/inputs.sha256: $(HANDOFF_FILES) stage-inputs
+	@mkdir -p $(@D)
+	@sha256sum $(HANDOFF_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF)/manifest.txt: $(HANDOFF)/inputs.sha256
+	find $(@D) -mindepth 1 -maxdepth 1 ! -name inputs.sha256 -delete
+	cp $(HANDOFF_FILES) $(@D)/
+	cd $(@D) && for file in $(notdir $(HANDOFF_FILES)); do \
+	  printf '%12d  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) $$file; done > $(@F)
+	cat $@
 
 # Hand-off notes
 # The outline, pin and supply tables, generated from the abstract
@@ -156,12 +214,16 @@ scan-enable-timing: $(BUILD)/final/$(DESIGN).odb
 # of its inputs changes.
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 SIGNOFF_INPUTS := $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds $(NETLIST) design.json \
-  $(SYNTH_RTL) $(wildcard signoff/* constraints/*.sdc tb/* sim/* model/*.py tests/cases/*) doc/interface.rst
+  $(SYNTH_RTL) $(wildcard signoff/* constraints/*.sdc tb/* sim/* model/*.py tests/cases/* tests/faults/* views/*) doc/interface.rst \
+  $(VIEW_FILES)
 .PRECIOUS: $(SIGNOFF_DIR).log
 
-# Sign-off and the project's checks both run, whatever the other's verdict.
+# The hand-off comes first, since sign-off compares the committed views with
+# the ones it builds. Hand-off, sign-off and the project's checks all run,
+# whatever the others' verdicts.
 signoff:
-	@status=0; $(MAKE) --no-print-directory $(SIGNOFF_DIR).log || status=1; \
+	@status=0; $(MAKE) --no-print-directory handoff || status=1; \
+	  $(MAKE) --no-print-directory $(SIGNOFF_DIR).log || status=1; \
 	  $(MAKE) --no-print-directory check-targets || status=1; exit $$status
 
 $(SIGNOFF_DIR).sha256: $(SIGNOFF_INPUTS) stage-inputs
@@ -169,8 +231,10 @@ $(SIGNOFF_DIR).sha256: $(SIGNOFF_INPUTS) stage-inputs
 	@sha256sum $(SIGNOFF_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# SIGNOFF_FLAGS passes --release or --record to the run.
+SIGNOFF_FLAGS ?=
 $(SIGNOFF_DIR).log: $(SIGNOFF_DIR).sha256
-	$(call timed,signoff) signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(THREADS) 2>&1 | tee $@
+	$(call timed,signoff) signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $@
 
 stage-inputs:
 
@@ -215,7 +279,8 @@ CHECK_STAGE ?= final
 CHECK_DB = $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
 CLOCK_TREE_STAGES ?= cts final
 FINAL_SPEF ?= $(BUILD)/final/$(DESIGN).spef
-CHECK_TARGETS := check-slvt check-gating check-clock-tree check-utilization check-power check-four-state check-scan
+CHECK_TARGETS := check-slvt check-gating check-clock-tree check-utilization check-power check-four-state check-scan \
+  check-names check-abstract check-models
 
 .PHONY: check-targets check-fails $(CHECK_TARGETS) $(addsuffix -fails,$(CHECK_TARGETS))
 
@@ -371,3 +436,64 @@ $(CHECKS)/margins.txt: $(MARGIN_INPUTS)
 	$(PYTHON_EXE) scripts/margins.py $(MARGINS) --record runs/signoff.csv > $@.new
 	mv $@.new $@
 	cat $@
+
+
+# Hand-off views
+# The netlist's names, the abstract against the final DEF, and the timing
+# models in a top of two instances against the flat block at SS and FF.
+check-names: $(BUILD)/final/$(DESIGN).v
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/check_names.py $< 2>&1 | tee $(CHECKS)/names.txt
+
+check-names-fails:
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/check_names.py tests/cases/names_bad.v > $(CHECKS)/names-fails.txt 2>&1; \
+	  status=$$?; cat $(CHECKS)/names-fails.txt; [ $$status -eq 1 ]
+	grep -q '^name_collisions 2' $(CHECKS)/names-fails.txt
+
+check-abstract: $(VIEWS)/$(DESIGN).lef $(BUILD)/final/$(DESIGN).def
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/check_abstract.py $^ 2>&1 | tee $(CHECKS)/abstract.txt
+
+# The committed abstract with one pin moved by 2.16 um
+check-abstract-fails: $(BUILD)/final/$(DESIGN).def
+	@mkdir -p $(CHECKS)/abstract-bad
+	patch -s -o - views/$(DESIGN).lef tests/cases/abstract_bad.patch > $(CHECKS)/abstract-bad/$(DESIGN).lef
+	$(PYTHON_EXE) scripts/check_abstract.py $(CHECKS)/abstract-bad/$(DESIGN).lef $< > $(CHECKS)/abstract-fails.txt 2>&1; \
+	  status=$$?; cat $(CHECKS)/abstract-fails.txt; [ $$status -eq 1 ]
+	grep -q '^  pix_valid: M6 (0.000 84.544 0.256 84.576) in the layout, M6 (0.000 86.704 0.256 86.736) in the abstract' \
+	  $(CHECKS)/abstract-fails.txt
+	grep -q '^port_mismatches 1$$' $(CHECKS)/abstract-fails.txt
+
+# The flat block's port slacks and insertion delays at each corner, timed as
+# sign-off times them, rerun when their inputs change
+MODEL_CORNERS := SS FF
+BLOCK_TIMING := $(CHECKS)/models/block
+BLOCK_TIMING_INPUTS := $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef $(FUNC_SDC) flow/setup.tcl \
+  scripts/block_ports.tcl scripts/port_timing.tcl
+
+$(BLOCK_TIMING)/inputs.sha256: $(BLOCK_TIMING_INPUTS) stage-inputs
+	@mkdir -p $(@D)
+	@sha256sum $(BLOCK_TIMING_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BLOCK_TIMING)/block_%.ports: $(BLOCK_TIMING)/inputs.sha256
+	CHECK_CORNER=$* CHECK_OUTPUT=$(@D) CHECK_DESIGN=$(BUILD)/final/$(DESIGN).odb CHECK_SPEF=$(BUILD)/final/$(DESIGN).spef \
+	  CHECK_SDC=$(FUNC_SDC) $(OPENROAD) scripts/block_ports.tcl > $(@D)/block_$*.log 2>&1 || { tail -n 20 $(@D)/block_$*.log; exit 1; }
+
+BLOCK_TIMING_FILES := $(foreach corner,$(MODEL_CORNERS),$(BLOCK_TIMING)/block_$(corner).ports)
+MODEL_CHECK = $(PYTHON_EXE) scripts/check_models.py $(1) --block $(BLOCK_TIMING) --netlist $(BUILD)/final/$(DESIGN).v \
+  --lef $(VIEWS)/$(DESIGN).lef
+
+check-models: $(BLOCK_TIMING_FILES) $(VIEW_FILES) $(BUILD)/final/$(DESIGN).v
+	@mkdir -p $(CHECKS)
+	$(call MODEL_CHECK,$(CHECKS)/models) $(foreach corner,$(MODEL_CORNERS),--model $(corner) \
+	  $(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner)_early.lib) 2>&1 | tee $(CHECKS)/models.txt
+
+# The committed late model at SS with the setup arc of pix_valid dropped
+check-models-fails: $(BLOCK_TIMING)/block_SS.ports $(VIEW_FILES) $(BUILD)/final/$(DESIGN).v
+	@mkdir -p $(CHECKS)/models-bad
+	patch -s -o - views/$(DESIGN)_SS.lib tests/cases/models_bad.patch > $(CHECKS)/models-bad/$(DESIGN)_SS.lib
+	$(call MODEL_CHECK,$(CHECKS)/models-bad) --model SS $(CHECKS)/models-bad/$(DESIGN)_SS.lib \
+	  views/$(DESIGN)_SS_early.lib > $(CHECKS)/models-fails.txt 2>&1; status=$$?; cat $(CHECKS)/models-fails.txt; [ $$status -eq 1 ]
+	grep -q '^    pipe0/pix_valid: setup slack [0-9.]* in the block, none through the model' $(CHECKS)/models-fails.txt

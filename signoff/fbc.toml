@@ -144,3 +144,18 @@ build = "make cts THREADS=2"
 command = "make -s check-clock-tree CLOCK_TREE_STAGES=cts THREADS=2"
 says = "FAIL"
 needs = ["build/fbc/synth/fbc.v", "build/fbc/floorplan/fbc.odb", "build/fbc/place/fbc.odb", "build/fbc/cts/fbc.odb"]
+
+# Hand-off views
+# The committed abstract, constraints and timing models equal the ones that
+# flow/views.tcl has just built from the final database.
+[[rebuilt]]
+committed = "views/fbc.lef"
+built = "build/fbc/views/fbc.lef"
+
+[[rebuilt]]
+committed = "views/fbc_*.sdc"
+built = "build/fbc/views/fbc_*.sdc"
+
+[[rebuilt]]
+committed = "views/fbc_*.lib"
+built = "build/fbc/views/fbc_*.lib"
