@@ -613,11 +613,83 @@ its database and reruns only when the content of its inputs changes.
      - the final database, DEF, netlist with distinct instance and net
        names, SPEF, GDS, and the reports at SS and FF
    * - views
-     - the hand-off views: abstract LEF, SDC, and a Liberty model at SS,
-       TT and FF, each corner in a session of its own
+     - the hand-off views: abstract LEF, the constraints of ``func`` and
+       ``shift``, and a Liberty model at SS, TT and FF in a late and an
+       early view, each corner in a session of its own
 
 The kit's LEFs carry no antenna rules, so there is no antenna repair;
 sign-off's antenna check runs on the final layout.
+
+Hand-off
+--------
+
+``make handoff`` collects the views of the final database in
+build/fbc/handoff/ with the size and checksum of each file, and
+``make signoff`` runs it before sign-off. The netlist, DEF, GDS and SPEF stay
+out of the repository. The abstract, the constraints and the models are
+committed in views/ (``make update-views`` copies them there), and sign-off
+compares them with the ones just built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``fbc.v``
+     - netlist without fillers and taps, no two ports, nets or instances
+       sharing a name once Verilog's escapes are dropped (``make check-names``)
+   * - ``fbc.def``, ``fbc.gds``
+     - the final layout
+   * - ``fbc.spef``
+     - parasitics of the kit's one set of extraction rules
+       (``rcx_patterns.rules``, one density model), so one SPEF serves SS,
+       TT and FF
+   * - ``fbc.lef``
+     - abstract with every port on its layer, and each of M1 to M9
+       obstructed over the whole extent of the layout's shapes on it
+   * - ``fbc_func.sdc``, ``fbc_shift.sdc``
+     - the constraints as OpenSTA reads them on the final block, with the
+       budgets' reference registers chosen at SS, TT and FF together
+   * - ``fbc_SS.lib``, ``fbc_TT.lib``, ``fbc_FF.lib``
+     - timing model, late view (``read_liberty -max``)
+   * - ``fbc_SS_early.lib`` and so on
+     - timing model, early view (``read_liberty -min``)
+
+OpenSTA writes the timing model from the block timed with its clocks alone,
+so left to itself the model holds nominal delays: it carries neither the
+derates nor the neighbors' drivers and loads, and each output gets the delay
+of its latest path only. Timed in a top against the block, such a model was
+optimistic by tens of picoseconds (run record Hand-off views of the fourth
+block). The views step therefore annotates the block's own delays
+first, with the drivers and loads of the interface specification and
+derated as the functional constraints derate them. The net from each input
+keeps its delay less the delay that the top gives the neighbor's driver into
+the pin's capacitance, since the top adds that back. The early view differs
+from the late one only in its clock-to-output arcs, which give the earliest
+arrival, so hold at the outputs sees the shortest path.
+
+``make check-models`` places two instances side by side on the abstract,
+gives every port of each the budgets of the functional constraints, and
+times the top through the models at SS and FF. A budget that the block
+counts from a reference register becomes a plain delay from the clock edge,
+with the register's late arrival for a ``-max`` delay and its early arrival
+for a ``-min`` one, as the block's own timer counts it. Each port's setup
+and hold slack must agree with the flat block's, timed on its SPEF as
+sign-off times it, within 2 ps, and so must each clock's latest and earliest
+arrival at the registers (the insertion delay) seen through the model. The
+delays agree to the rounding; the 2 ps cover the setup and hold times,
+which the model takes from the kit's tables at the slews and arc conditions
+that OpenSTA's model writer sees, and which differ by up to about 2 ps
+between neighboring slews or between the scan conditions of one flop's arc.
+Five ports end their worst path under a bound that ignores clock latency
+(``rst_n``, ``cfg_rst_n`` and the three chain inputs whose first flop is on
+``cfg_clk``). A model cannot repeat such a bound, since its arcs hold the
+block's clock tree, so the check asks only that the model has the path.
+
+``make check-abstract`` holds the abstract to the final DEF: the die size,
+each port once with its layer and shapes, and obstructions that cover the
+wires, vias and pins of every routing layer that the layout uses.
 
 Hierarchy
 ---------

@@ -26,6 +26,7 @@ The block is signed off: `signoff run` ends in SIGNOFF PASS on the fourth routed
 | Idle, quarter-load power | 15%, 40% of full load | 10.9%, 33.0% (27.1 mW full load), final netlist and SPEF at TT | `make check-power` |
 | Static IR drop | 3% a rail | 1.35%, sign-off | runs/route-a1098c2.rst |
 | DRC, LVS | no marker beyond a stock block's | 0, clean | runs/route-a1098c2.rst |
+| Hand-off views | abstract true to the layout; models within 2 ps of the block at SS and FF | every port and layer matches; worst +1.42 ps (hold at `cfg_addr[2]`, SS) | `make check-abstract`, `make check-models`, runs/views-a1098c2.rst |
 
 Closed: the specification, the reference model, the RTL and its testbenches (coverage 100% of lines and branches), synthesis, floorplan, power grid, scan stitching, placement, the clock tree, routing, the timing ECO, GDS, and sign-off. Open, in signoff/pending: the clock tree's insertion delay, 356.0 ps at SS against 350 ps on the clock-tree database with placement parasitics, which the design review asks to be measured there; the routed block's is 341.3 ps. Mending it means a new clock tree and routing. One mutant survives: the register port's resend flag reset to 1 re-announces the mask the core already holds, which no port or register can show.
 
@@ -51,11 +52,13 @@ The tools the project needs are on the machine: `signoff` (the project's sign-of
 |---|---|
 | `make ci` | the test command: model self-checks, sign-off's lock, design, bench, coverage and mutants on the RTL, synthesis through placement, the floorplan check and its failure on a bad input, and early sign-off of the placed database |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make finish` | one stage each, into build/fbc/STAGE/; a stage reruns when the content of its inputs changes |
-| `make views` | the hand-off views in build/fbc/views/: abstract LEF, SDC and a Liberty model at SS, TT and FF, beside the final database, netlist, SPEF and GDS in build/fbc/final/ |
+| `make views` | the hand-off views in build/fbc/views/: abstract LEF, the constraints of `func` and `shift`, and a Liberty model at SS, TT and FF in a late and an early view |
+| `make handoff` | the views with the final netlist, DEF, GDS and SPEF in build/fbc/handoff/, with each file's size and checksum |
+| `make update-views` | copies the views into views/, where they are committed and sign-off compares them with the ones built |
 | `make check-targets`, `make check-fails` | the project's checks of the targets that sign-off does not measure, and each check rejecting its bad input |
 | `make pin-map`, `make clock-insertion`, `make scan-enable-timing` | the hand-off notes' pin tables from the abstract, and the clock latencies and `scan_en` window that they give, on the final block at SS, TT and FF |
 | `make report-margins` | setup at SS and hold at FF of the final database by class of endpoint, and the hold buffers of each class, in build/fbc/checks/margins.txt |
-| `make signoff` | the whole flow to GDS, a full `signoff run` and the project's checks |
+| `make signoff` | the whole flow to GDS, the hand-off, a full `signoff run` and the project's checks |
 | `python3 model/generate_cases.py` | regenerates the test vectors in tests/cases/ |
 
 `.ci/run` installs what is missing and calls `make ci`. `THREADS` pins the thread count of the layout tools (default 4) and `ROUTE_THREADS` that of detailed routing and the ECO (default 12). The router repeats a result exactly only at the same count, so the defaults are the counts that built the signed-off block, and a plain `make signoff` rebuilds it; it needs about 34 GB of memory at its peak.
