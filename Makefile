@@ -231,7 +231,8 @@ $(SIGNOFF_DIR).sha256: $(SIGNOFF_INPUTS) stage-inputs
 	@sha256sum $(SIGNOFF_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# SIGNOFF_FLAGS passes --release or --record to the run.
+# SIGNOFF_FLAGS passes --release or --record to the run; sign-off takes only
+# one of them at a time, since a release run compares with the record.
 SIGNOFF_FLAGS ?=
 $(SIGNOFF_DIR).log: $(SIGNOFF_DIR).sha256
 	$(call timed,signoff) signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $@
