@@ -6,7 +6,9 @@ One row for each run that decided something. Setup slack is at SS in
 the others the flow's, and so is the routed row of commit 4dc343b, which
 sign-off did not time, and the routed row of commit a1098c2, which has the
 flow's extraction before its timing ECO; the row of commit bd5dd86 is that
-block after the ECO, signed off at commit 554e664. DRC counts the router's markers. Area is standard
+block after the ECO, signed off at commit 554e664; the release row is
+that block rebuilt from an empty build folder and signed off with the
+release bars. DRC counts the router's markers. Area is standard
 cells and SRAMs.
 
 ======== ========== ========== ======== ======== ========= ===== =========== ===========================
@@ -32,4 +34,5 @@ a1098c2  clock tree -15.2      -470.6   -1.8     --        --    --          rou
 a1098c2  global rt  -3.9       -20.5    +4.5     0         --    --          route-a1098c2.rst
 a1098c2  routed     +14.2      0        -7.7     0         0     --          route-a1098c2.rst
 bd5dd86  ECO        +11.0      0        +0.6     0         0     21,778      route-a1098c2.rst
+ca4a500  release    +11.0      0        +0.6     0         0     21,778      release-1.0.rst
 ======== ========== ========== ======== ======== ========= ===== =========== ===========================

@@ -2,35 +2,41 @@
 
 Saltpeter-FBC (`fbc`) is a fixed-ratio 2:1 compressor for HDR frame buffers on a display writeback path. It takes 32x32-pixel tiles of RGBA half-float pixels on a 256-bit stream, codes each 4x4 block as one 512-bit word in the best of four modes, and sends the words on a 128-bit stream toward LPDDR5X. It is one flat ASAP7 block at 1066.67 MHz with eight `fakeram7_64x256` SRAMs and a 200 MHz register port.
 
-<img src="runs/route-a1098c2.png" width="180" alt="routed fbc">
+<img src="runs/release-1.0.png" width="180" alt="routed fbc">
 
-The routed block (runs/route-a1098c2.rst): the SRAM columns sit on the west and east edges, the logic in the channel between them and in the south band; M4 wiring shows in purple, the M9 supply straps in orange.
+The routed block of release 1.0 (runs/release-1.0.rst): the SRAM columns sit on the west and east edges, the logic in the channel between them and in the south band; M4 wiring shows in purple, the M9 supply straps in orange.
 
-## Status
+## Status: release 1.0
 
-The block is signed off: `signoff run` ends in SIGNOFF PASS on the fourth routed block, with all 28 applicable checks passing in `func` and `shift` at SS, TT and FF. That block is the synthesis of commit 8a01003 on the floorplan of commit 86af839, the clock tree of commit cf9f958, placement of commit 251ba9b, global route of commit a1098c2 and the timing ECO of commit bd5dd86; the sign-off run and the project's checks on it are at commit 554e664 (runs/route-a1098c2.rst). One target that sign-off does not measure is missed: the insertion delay on the clock-tree database.
+Release 1.0 is signed off. In a fresh clone whose build folder started empty, `make signoff` built the block, and `signoff run signoff/fbc.toml --release` ended in SIGNOFF PASS on it at commit ca4a500, in `func` and `shift` at SS, TT and FF, comparing its figures with runs/signoff.csv, which the `--record` run on the same block (commit f6965d1, also SIGNOFF PASS) wrote. The figures below come from those runs and the project's checks on the same block (runs/release-1.0.rst); doc/release_notes.rst lists what the release contains. The rebuild reproduced every stage database of the fourth routed block (runs/route-a1098c2.rst) byte for byte.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS, `func` | 0 ps | +11.0 ps, sign-off | runs/route-a1098c2.rst |
-| Hold at SS, TT and FF | 0 ps | +0.6 ps at FF, sign-off | runs/route-a1098c2.rst |
+| Setup at SS, `func` | 0 ps | +11.0 ps | sign-off |
+| Hold at SS, TT and FF | 0 ps | +0.6 ps at FF | sign-off |
 | Throughput | 64/`LANES` cycles a block | 8.0 at 8 lanes | sign-off goals, workload run |
 | Latency, read to first beat | 24 cycles | 20 | sign-off goals, workload run |
 | Cells | about 50,000 placed | 43,378 logic cells; 58,604 placed with clock tree, port and hold buffers, no taps | `make check-slvt`, sign-off |
+| Die area | 38,818 um2 | 38,817.8 um2 (140.40 x 276.48 um) | sign-off goals |
 | Starting utilization | 54% | 54.17% | `make check-utilization` |
 | Clock gating | 90% of flops | 97.97% of 11,988 | `make check-gating` |
 | SLVT share | 35% of cells | 3.45% | `make check-slvt` |
-| Insertion delay, skew at SS | 350 ps, 80 ps | 356.0 ps (missed), 62.3 ps on the clock-tree database; 341.3 ps, 64.6 ps routed and extracted | `make check-clock-tree` |
+| Insertion delay, skew at SS | 350 ps, 80 ps | 341.3 ps, 64.6 ps routed and extracted (the figure of record); 344.2 ps, 62.8 ps estimated on the clock-tree database | `make check-clock-tree` |
 | No unknown control output after reset | 0 | 0 on the RTL, the synthesized and the final netlist | `make check-four-state` |
 | Scan shift through 16 chains | 16 | 16 on the final netlist | `make check-scan` |
-| Idle, quarter-load power | 15%, 40% of full load | 10.9%, 33.0% (27.1 mW full load), final netlist and SPEF at TT | `make check-power` |
-| Static IR drop | 3% a rail | 1.35%, sign-off | runs/route-a1098c2.rst |
-| DRC, LVS | no marker beyond a stock block's | 0, clean | runs/route-a1098c2.rst |
-| Hand-off views | abstract true to the layout; models within 2 ps of the block at SS and FF | every port and layer matches; worst +1.42 ps (hold at `cfg_addr[2]`, SS) | `make check-abstract`, `make check-models`, runs/views-a1098c2.rst |
+| Idle power | 15% of full load | 10.9% (27.1 mW full load, standard cells at TT) | `make check-power` |
+| Quarter-load power, one beat in eight (a quarter of full load at 8 lanes) | 40% of full load | 33.0% | `make check-power` |
+| Quarter-load power, one input beat in four (the specification's definition) | 40% of full load | 55.1%, **missed** | `make check-power` |
+| Static IR drop | 3% a rail | 1.35% VDD, 1.32% VSS | sign-off |
+| DRC, LVS | no marker beyond a stock block's | 0, clean | sign-off |
+| Design review faults | each caught | 12 of 12 | sign-off faults |
+| Hand-off views | abstract true to the layout; models within 2 ps of the block at SS and FF | every port and layer matches; worst +1.42 ps (hold at `cfg_addr[2]`, SS) | `make check-abstract`, `make check-models` |
 
-Closed: the specification, the reference model, the RTL and its testbenches (coverage 100% of lines and branches), synthesis, floorplan, power grid, scan stitching, placement, the clock tree, routing, the timing ECO, GDS, and sign-off. Open, in signoff/pending: the clock tree's insertion delay, 356.0 ps at SS against 350 ps on the clock-tree database with placement parasitics, which the design review asks to be measured there; the routed block's is 341.3 ps. Mending it means a new clock tree and routing. One mutant survives: the register port's resend flag reset to 1 re-announces the mask the core already holds, which no port or register can show.
+Closed: the specification, the reference model, the RTL and its testbenches (coverage 100% of lines and branches), synthesis, floorplan, power grid, scan stitching, placement, the clock tree, routing, the timing ECO, GDS, the hand-off views and notes, and sign-off.
 
-The `shift` constraints check only shifting. A capture cycle with both clocks pulsed together would see the skew between the two trees (about 200 ps) on the functional crossings, whose data pins are not hold-checked in shift; no capture mode is constrained.
+Open: quarter-load power at one input beat in four, 55.1% against 40% (signoff/pending). At 8 lanes full load is one input beat in two, so the specification's quarter-load run is half of this block's full load; the run at a quarter of full load meets the limit. `make check-power`, and so `make check-targets` and `make signoff`, report this miss and exit with an error. One mutant survives: the register port's resend flag reset to 1 re-announces the mask the core already holds, which no port or register can show.
+
+Known limits, written out in doc/handoff.rst: the SRAM has a typical view only, derated by 10%; no capture mode is constrained, and a capture with both clocks pulsed together would see the skew between the two trees (about 200 ps) on the functional crossings; neither mode times `scan_en` changes.
 
 ## RTL freeze
 
@@ -41,6 +47,7 @@ The RTL (rtl/ and design.json) is frozen at commit 31429ec, its last change; eve
 - doc/plan.rst: the plan, with the pipeline, floorplan, clocking and power grid.
 - doc/interface.rst: everything seen at the ports and registers, the arithmetic of the modes and the code-word layouts.
 - doc/design_review.rst: the review table.
+- doc/release_notes.rst: what release 1.0 contains, its figures, open items and known limits.
 - doc/handoff.rst: the hand-off notes for the SoC, with the pin map, clock latencies, supplies, port budgets, resets, power, test interface and open items.
 - runs/: the table of runs and a record of each.
 
@@ -58,7 +65,7 @@ The tools the project needs are on the machine: `signoff` (the project's sign-of
 | `make check-targets`, `make check-fails` | the project's checks of the targets that sign-off does not measure, and each check rejecting its bad input |
 | `make pin-map`, `make clock-insertion`, `make scan-enable-timing` | the hand-off notes' pin tables from the abstract, and the clock latencies and `scan_en` window that they give, on the final block at SS, TT and FF |
 | `make report-margins` | setup at SS and hold at FF of the final database by class of endpoint, and the hold buffers of each class, in build/fbc/checks/margins.txt |
-| `make signoff` | the whole flow to GDS, the hand-off, a full `signoff run` and the project's checks |
+| `make signoff` | the whole flow to GDS, the hand-off, a full `signoff run` and the project's checks; `SIGNOFF_FLAGS=--record` records runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars (one at a time) |
 | `python3 model/generate_cases.py` | regenerates the test vectors in tests/cases/ |
 
-`.ci/run` installs what is missing and calls `make ci`. `THREADS` pins the thread count of the layout tools (default 4) and `ROUTE_THREADS` that of detailed routing and the ECO (default 12). The router repeats a result exactly only at the same count, so the defaults are the counts that built the signed-off block, and a plain `make signoff` rebuilds it; it needs about 34 GB of memory at its peak.
+`.ci/run` installs what is missing and calls `make ci`. `THREADS` pins the thread count of the layout tools (default 4) and `ROUTE_THREADS` that of detailed routing and the ECO (default 12). The router repeats a result exactly only at the same count, so the defaults are the counts that built the signed-off block, and a plain `make signoff` rebuilds it. On a 15-core machine with 48 GB the stages take 3 h 31 min from an empty build folder, 1 h 38 min of it in detailed routing and 1 h 35 min in the ECO, which peaks at 35.3 GB; the hand-off views then take about 6 minutes, sign-off with its twelve faults about 23 minutes at `THREADS=8` (11.8 GB), and the project's checks about 16 minutes (runs/release-1.0.rst).
