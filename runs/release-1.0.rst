@@ -103,6 +103,11 @@ Fault                               Row    Caught by
 ``r17_snapshot_reset``              R17    bench, ``resets``
 =================================== ====== =========================================
 
+A plain ``make signoff THREADS=8`` at commit 0f141ca, on the same clone
+and build with the stopped run's log removed, ran the hand-off (nothing to
+rebuild), sign-off and the project's checks again: SIGNOFF PASS, 31 checks
+passed, the record compared; the project's checks as below.
+
 Project checks
 --------------
 

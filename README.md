@@ -8,7 +8,7 @@ The routed block of release 1.0 (runs/release-1.0.rst): the SRAM columns sit on 
 
 ## Status: release 1.0
 
-Release 1.0 is signed off. In a fresh clone whose build folder started empty, `make signoff` built the block, and `signoff run signoff/fbc.toml --release` ended in SIGNOFF PASS on it at commit ca4a500, in `func` and `shift` at SS, TT and FF, comparing its figures with runs/signoff.csv, which the `--record` run on the same block (commit f6965d1, also SIGNOFF PASS) wrote. The figures below come from those runs and the project's checks on the same block (runs/release-1.0.rst); doc/release_notes.rst lists what the release contains. The rebuild reproduced every stage database of the fourth routed block (runs/route-a1098c2.rst) byte for byte.
+Release 1.0 is signed off. In a fresh clone whose build folder started empty, `make signoff` built the block, and `signoff run signoff/fbc.toml --release` ended in SIGNOFF PASS on it at commit ca4a500, in `func` and `shift` at SS, TT and FF, comparing its figures with runs/signoff.csv, which the `--record` run on the same block (commit f6965d1, also SIGNOFF PASS) wrote; a plain `make signoff` at commit 0f141ca on the same build passes sign-off too. The figures below come from those runs and the project's checks on the same block (runs/release-1.0.rst); doc/release_notes.rst lists what the release contains. The rebuild reproduced every stage database of the fourth routed block (runs/route-a1098c2.rst) byte for byte.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
