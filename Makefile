@@ -23,9 +23,9 @@ include flow/ci.mk
 NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
 export DESIGN BUILD NETLIST FUNC_SDC
 
-.PHONY: all floorplan place cts groute route eco finish views update-views handoff signoff picture ci-flow check-floorplan \
+.PHONY: all floorplan place cts groute route eco finish flow-timing views update-views handoff signoff picture ci-flow check-floorplan \
   check-floorplan-fails stage-inputs
-all: finish views
+all: finish views flow-timing
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
@@ -57,10 +57,10 @@ $(BUILD)/place/inputs.sha256: $(PLACE_INPUTS) stage-inputs
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
 	$(call timed,place) $(OPENROAD) flow/place.tcl 2>&1 | tee $(@D)/place.log
 
-CTS_INPUTS := $(BUILD)/place/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/clock.tcl
-GROUTE_INPUTS := $(BUILD)/cts/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/global_route.tcl
+CTS_INPUTS := $(BUILD)/place/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/repair.tcl flow/clock.tcl
+GROUTE_INPUTS := $(BUILD)/cts/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/repair.tcl flow/global_route.tcl
 ROUTE_INPUTS := $(BUILD)/groute/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/route.tcl
-ECO_INPUTS := $(BUILD)/route/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/extract.tcl flow/ports.tcl flow/eco.tcl
+ECO_INPUTS := $(BUILD)/route/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/extract.tcl flow/ports.tcl flow/repair.tcl flow/eco.tcl
 FINAL_INPUTS := $(BUILD)/eco/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl flow/finish.tcl flow/stream.py
 
 $(BUILD)/cts/inputs.sha256: $(CTS_INPUTS) stage-inputs
@@ -114,6 +114,22 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
 	$(call timed,stream) klayout -b -r flow/stream.py -rd definition=$(BUILD)/final/$(DESIGN).def -rd output=$@ \
 	  2>&1 | tee $(@D)/stream.log
+
+# The flow's own worst slacks on the final block, in each mode and corner, to
+# set beside sign-off's
+FLOW_TIMING_INPUTS := $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef $(FUNC_SDC) constraints/shift.sdc \
+  flow/setup.tcl flow/final_timing.tcl
+flow-timing: $(BUILD)/final/timing.txt
+$(BUILD)/final/timing.txt: $(FLOW_TIMING_INPUTS)
+	@rm -f $@
+	for mode in func:$(FUNC_SDC) shift:constraints/shift.sdc; do \
+	  MODE=$${mode%%:*} MODE_SDC=$${mode#*:} REPORT=$(@D)/timing_$${mode%%:*}.txt \
+	    $(OPENROAD) flow/final_timing.tcl > $(@D)/timing_$${mode%%:*}.log 2>&1 \
+	    || { tail -n 20 $(@D)/timing_$${mode%%:*}.log; exit 1; }; \
+	done
+	{ cat $(@D)/timing_func.txt; tail -n +2 $(@D)/timing_shift.txt; } > $@.new
+	mv $@.new $@
+	cat $@
 
 # The final stage writes its DEF, netlist and parasitics beside the database.
 $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef: $(BUILD)/final/$(DESIGN).odb
@@ -209,9 +225,11 @@ scan-enable-timing: $(BUILD)/final/$(DESIGN).odb
 	done
 
 # Sign-off
-# The run empties its folder first, so its stamp and log stand beside it. The
-# log is kept when the verdict fails, so that make runs it again only when one
-# of its inputs changes.
+# The run empties its folder first, so its stamp and log stand beside it. A
+# run that reached a verdict keeps its log, even a failing one, so that make
+# runs it again only when one of its inputs changes. A run that stopped or
+# could not read its configuration (SIGNOFF ERROR) leaves its log under
+# another name, and make runs it again.
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 SIGNOFF_INPUTS := $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds $(NETLIST) design.json \
   $(SYNTH_RTL) $(wildcard signoff/* constraints/*.sdc tb/* sim/* model/*.py tests/cases/* tests/faults/* views/*) doc/interface.rst \
@@ -223,6 +241,7 @@ SIGNOFF_INPUTS := $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds $(NE
 # whatever the others' verdicts.
 signoff:
 	@status=0; $(MAKE) --no-print-directory handoff || status=1; \
+	  $(MAKE) --no-print-directory flow-timing || status=1; \
 	  $(MAKE) --no-print-directory $(SIGNOFF_DIR).log || status=1; \
 	  $(MAKE) --no-print-directory check-targets || status=1; exit $$status
 
@@ -233,9 +252,16 @@ $(SIGNOFF_DIR).sha256: $(SIGNOFF_INPUTS) stage-inputs
 
 # SIGNOFF_FLAGS passes --release or --record to the run; sign-off takes only
 # one of them at a time, since a release run compares with the record.
+# Sign-off's figures do not depend on its job count, so it takes every core
+# that the layout stages have left.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(shell nproc)
 $(SIGNOFF_DIR).log: $(SIGNOFF_DIR).sha256
-	$(call timed,signoff) signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $@
+	@rm -f $@ $(SIGNOFF_DIR).unfinished.log
+	$(call timed,signoff) signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  2>&1 | tee $(SIGNOFF_DIR).unfinished.log; status=$$?; \
+	  if grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL)' $(SIGNOFF_DIR).unfinished.log; then \
+	    mv $(SIGNOFF_DIR).unfinished.log $@; fi; exit $$status
 
 stage-inputs:
 

@@ -40,9 +40,10 @@ set_output_delay {*}$core -max 375 [get_ports pix_ready]
 set_output_delay {*}$core -min 0 [get_ports pix_ready]
 
 # Code-word stream
-set_input_delay {*}$core -max 470 [get_ports out_ready]
+set code_word_budget 470
+set_input_delay {*}$core -max $code_word_budget [get_ports out_ready]
 set_input_delay {*}$core -min 0 [get_ports out_ready]
-set_output_delay {*}$core -max 470 [get_ports {out_valid out_data[*] out_last}]
+set_output_delay {*}$core -max $code_word_budget [get_ports {out_valid out_data[*] out_last}]
 set_output_delay {*}$core -min 0 [get_ports {out_valid out_data[*] out_last}]
 
 # Register port

@@ -3,6 +3,7 @@
 set ::env(CORNERS) {SS FF}
 set design_input $::env(BUILD)/place/fbc.odb
 source flow/setup.tcl
+source flow/repair.tcl
 read_sdc $::env(FUNC_SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -418,18 +419,21 @@ foreach pin $sram_pins {
 # Setup at SS on LVT, then SLVT outside flops, latches and gates. Hold at SS
 # and FF with margin, also on the scan paths: scan_en is left free here so
 # that shift's short chain paths get their buffers.
+guard_out_ready
 set_dont_use *_ASAP7_75t_SL
 repair_timing -setup -setup_margin 10
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF*_SL DFF*_SL DLL*_SL DHL*_SL ICG*_SL}
 repair_timing -setup -setup_margin 10
 set_dont_use *_ASAP7_75t_SL
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 repair_timing -hold -hold_margin 5
 # The first pass stops at its iteration bound (RSZ-0064) with the pixel
 # inputs still short; a second one finishes them.
 repair_timing -hold -hold_margin 5
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
+release_out_ready
+hold_buffer_count cts
 
 detailed_placement
 optimize_mirroring

@@ -5,10 +5,20 @@ set ::env(CORNERS) {SS FF}
 set design_input $::env(BUILD)/route/fbc.odb
 source flow/setup.tcl
 source flow/ports.tcl
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+source flow/repair.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Parasitics, constraints, parasitics
+# The port budgets count from the port registers' mean clock arrival when
+# the constraints are read, so the parasitics come first, as in sign-off.
+# A load set by the constraints is timed wrongly until the parasitics are
+# read again.
+foreach corner $corners {
+  read_spef -corner $corner $::env(BUILD)/eco/route.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
 foreach corner $corners {
   read_spef -corner $corner $::env(BUILD)/eco/route.spef
 }
@@ -46,18 +56,28 @@ puts "eco: [place_port_buffers $block] port buffers"
 # Repair
 # As in the routing stage, with the extracted wires standing in for the
 # estimate until the changed nets are routed again. Extracted wires slow the
-# edges on a few long nets past the Liberty limit, hence the margins. This
-# extraction read hold within 0.2 ps of sign-off's on the second block, so
-# hold keeps a small margin: at 5 ps it took 1,493 buffers on the third.
+# edges on a few long nets past the Liberty limit, hence the margins. Setup
+# is repaired first, with the out_ready paths' 20 ps, and hold last, so that
+# no later move takes back a hold repair. This extraction read hold
+# within 0.2 ps of sign-off's on the second block, so hold keeps a small
+# margin: at 5 ps it took 1,493 buffers on the third. Setup keeps 12 ps, so
+# that no path ends below the worst setup slack of the previous release
+# (+11.0 ps).
+guard_out_ready
 repair_design -slew_margin 20 -cap_margin 20
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 2
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 12
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF*_SL DFF*_SL DLL*_SL DHL*_SL ICG*_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 12
 set_dont_use *_ASAP7_75t_SL
+free_scan_enable
+repair_timing -hold -hold_margin 2
+report_worst_slack -min -digits 1
+hold_scan_enable
+release_out_ready
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+hold_buffer_count eco
 
 # Only new and resized cells are legalized; the others are locked meanwhile,
 # so that the routed neighborhood stays as it was.
@@ -147,10 +167,36 @@ puts "eco: [dict size $moved] cells placed anew, wires of $rerouted nets removed
 global_route -end_incremental
 
 # Detailed route and fill
-# Should the router still find pins without access, those cells' nets go too
-# and the route starts again.
+# Each of the router's passes covers the whole block, whatever the number of
+# its markers, and its own schedule spends the two after the first on wide
+# passes that cleared few markers on the previous release's ECO (5,436,
+# 1,819, 1,711, then 64 once the marker-driven passes began). Here the first pass routes the
+# changed nets as the router's own first pass does, and marker-driven passes
+# follow at once, with rising costs, until one ends clean. A second
+# detailed_route in the same session does not see the first one's markers,
+# so the schedule is long enough to finish on its own.
+# step_dr's arguments are the router's search and repair settings: clip
+# size, offset, maze iterations, the costs of a design rule, a marker and a
+# fixed shape, marker decay, rip-up mode (3 routes the changed nets only, 0
+# rips up at markers) and whether to keep to the guides.
 proc eco_route {} {
-  detailed_route -output_drc $::env(BUILD)/eco/drc.rpt -verbose 1
+  detailed_route -single_step_dr -output_drc $::env(BUILD)/eco/drc.rpt -verbose 1
+  drt::step_dr 7 0 3 8 0 8 0.95 3 1
+  puts "eco: pass 0, [detailed_route_num_drvs] markers"
+  set pass 0
+  foreach {maze rule marker} {8 8 32 8 16 32 8 32 64 16 64 128} {
+    foreach offset {-2 -5 0 -1 -3 -4} {
+      if {[detailed_route_num_drvs] == 0} {
+        break
+      }
+      drt::step_dr 7 $offset $maze $rule $marker 8 0.95 0 0
+      puts "eco: pass [incr pass], [detailed_route_num_drvs] markers"
+    }
+  }
+  drt::step_end
+  if {[detailed_route_num_drvs] > 0} {
+    error "eco: [detailed_route_num_drvs] routing markers left"
+  }
 }
 set attempts 0
 while {$rerouted > 0} {

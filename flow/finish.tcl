@@ -3,8 +3,6 @@
 set ::env(CORNERS) {SS FF}
 set design_input $::env(BUILD)/eco/fbc.odb
 source flow/setup.tcl
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
 
 # Names
 # insert_buffer and the scan and clock scripts give some buffers and lockup
@@ -30,6 +28,13 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $final/fbc.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/fbc.spef
+
+# Parasitics, constraints, parasitics, as in the ECO
+foreach corner $corners {
+  read_spef -corner $corner $final/fbc.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
 foreach corner $corners {
   read_spef -corner $corner $final/fbc.spef
 }

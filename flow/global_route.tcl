@@ -3,6 +3,7 @@
 set ::env(CORNERS) {SS FF}
 set design_input $::env(BUILD)/cts/fbc.odb
 source flow/setup.tcl
+source flow/repair.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set block [ord::get_db_block]
@@ -24,6 +25,7 @@ report_worst_slack -min -digits 1
 # and hold at SS and FF in two passes with scan_en left free for the chain
 # paths.
 global_route -start_incremental
+guard_out_ready
 repair_design
 repair_timing -setup -setup_margin 5
 unset_dont_use *_ASAP7_75t_SL
@@ -38,10 +40,11 @@ set_dont_use *_ASAP7_75t_SL
 # have no setup slack to give to hold buffers.
 set chain_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk] -min -20 $chain_inputs
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 repair_timing -hold -hold_margin 5
 repair_timing -hold -hold_margin 5
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
+release_out_ready
 set_input_delay {*}[at_mean_arrival clk] -min 0 $chain_inputs
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/groute/congestion_repair.rpt
@@ -53,9 +56,11 @@ report_worst_slack -min -digits 1
 # Hold once more on the legalized routes: legalization and the new routes took
 # up to 22 ps of hold from scan paths between flops behind different gates.
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+guard_out_ready
+free_scan_enable
 repair_timing -hold -hold_margin 5
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
+release_out_ready
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/groute/congestion_hold.rpt
 estimate_parasitics -global_routing
@@ -63,4 +68,5 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
+hold_buffer_count groute
 write_db $::env(BUILD)/groute/fbc.odb

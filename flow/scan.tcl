@@ -80,32 +80,71 @@ proc scan_split_even {items count} {
   return $pieces
 }
 
-# Chains are cut by location: four equal-count columns of flops from west to
-# east, each cut into four equal-count pieces from south to north. Within a
-# piece the flops run domain by domain in a serpentine, and a lockup latch
-# (DLLx1, transparent while the launching clock is low) sits where a chain
-# passes from one clock domain to the next. A synchronizer's first stage never
-# ends a chain, because scan_out would then read a metastable node.
+# Clock gate that a clock pin hangs from: the first ICG up its clock net
+# through buffers, or the clock port where no gate stands between.
+proc scan_clock_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      return [$inst getName]
+    } elseif {[regexp {^(BUF|HB)} $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return [scan_clock_source $iterm]
+}
+
+# Chains follow the clock tree's gated branches. Flops that hang from one
+# clock gate share their clock path down to that gate, which gives a hop
+# between them far more common-path credit at hold than a hop between two
+# branches. The flops are therefore ordered clock domain by domain, and within
+# a domain branch by branch, each branch in a serpentine of 20-row bands from
+# south to north; the branches follow one another by their centroids, column
+# by column from west to east. That one order is cut into chains of equal
+# length, so that a chain passes from one branch to the next only where a
+# branch ends. A lockup latch (DLLx1, transparent while the launching clock is
+# low) sits where a chain passes from one clock domain to the next. A
+# synchronizer's first stage never ends a chain, because scan_out would then
+# read a metastable node.
 proc scan_stitch {chain_count report_file} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set band [expr {20 * $row_height}]
+  set die [$block getDieArea]
+  set column_width [expr {([$die xMax] - [$die xMin]) / 4 + 1}]
 
   set flops {}
+  set branches {}
   foreach inst [$block getInsts] {
     if {[string match SDFHx* [[$inst getMaster] getName]]} {
       lassign [$inst getLocation] x y
       set domain [scan_clock_source [$inst findITerm CLK]]
+      set gate [scan_clock_gate [$inst findITerm CLK]]
       dict set flop_domain $inst $domain
-      lappend flops [list $inst $x $y $domain]
+      dict set flop_gate $inst $gate
+      dict lappend branches [list $domain $gate] [list $inst $x $y]
+      lappend flops $inst
     }
   }
 
   # First stages: D driven, directly or through buffers, by a flop of another domain
   set first_stages {}
-  foreach flop $flops {
-    lassign $flop inst x y domain
+  foreach inst $flops {
+    set domain [dict get $flop_domain $inst]
     set net [[$inst findITerm D] getNet]
     while {$net ne "NULL"} {
       set driver NULL
@@ -130,38 +169,87 @@ proc scan_stitch {chain_count report_file} {
     }
   }
 
-  set columns [scan_split_even [lsort -integer -index 1 $flops] [expr {$chain_count / 4}]]
+  # Branch order: domain, then centroid column, then centroid height, up
+  # and down in alternate columns
+  set keyed_branches {}
+  dict for {key members} $branches {
+    lassign $key domain gate
+    set x_sum 0
+    set y_sum 0
+    foreach member $members {
+      lassign $member inst x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set x_mean [expr {$x_sum / [llength $members]}]
+    set y_mean [expr {$y_sum / [llength $members]}]
+    set column [expr {($x_mean - [$die xMin]) / $column_width}]
+    set height [expr {$column % 2 ? -$y_mean : $y_mean}]
+    lappend keyed_branches [list $key $column $height]
+  }
+  set keyed_branches [lsort -integer -index 2 $keyed_branches]
+  set keyed_branches [lsort -integer -index 1 $keyed_branches]
+  set keyed_branches [lsort -index {0 0} $keyed_branches]
+
+  set ordered {}
+  foreach keyed $keyed_branches {
+    set key [lindex $keyed 0]
+    set serpentine {}
+    foreach member [dict get $branches $key] {
+      lassign $member inst x y
+      set row [expr {$y / $band}]
+      lappend serpentine [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+    }
+    foreach member [lsort -integer -index 1 [lsort -integer -index 2 $serpentine]] {
+      lappend ordered [lindex $member 0]
+    }
+  }
+
+  # A chain that would end on a first stage ends instead on the latest flop
+  # before it in the same branch, or else in the same domain.
   set chains {}
-  foreach column $columns {
-    foreach piece [scan_split_even [lsort -integer -index 2 $column] 4] {
-      set ordered {}
-      foreach domain [lsort -unique [lmap flop $piece {lindex $flop 3}]] {
-        set members [lsearch -all -inline -index 3 $piece $domain]
-        set keyed {}
-        foreach flop $members {
-          lassign $flop inst x y
-          set row [expr {$y / $band}]
-          set key [expr {$row % 2 ? -$x : $x}]
-          lappend keyed [list $inst $row $key $domain]
-        }
-        foreach flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
-          lappend ordered [list [lindex $flop 0] [lindex $flop 3]]
-        }
-      }
-      if {[dict exists $first_stages [lindex $ordered end 0]]} {
-        set last_domain [lindex $ordered end 1]
-        for {set index [expr {[llength $ordered] - 2}]} {$index >= 0} {incr index -1} {
-          set link [lindex $ordered $index]
-          if {[lindex $link 1] eq $last_domain && ![dict exists $first_stages [lindex $link 0]]} {
-            set ordered [lreplace $ordered $index $index]
-            lappend ordered $link
+  foreach piece [scan_split_even $ordered $chain_count] {
+    set last [lindex $piece end]
+    if {[dict exists $first_stages $last]} {
+      set moved 0
+      foreach match {gate domain} {
+        set table [expr {$match eq "gate" ? $flop_gate : $flop_domain}]
+        for {set index [expr {[llength $piece] - 2}]} {$index >= 0} {incr index -1} {
+          set inst [lindex $piece $index]
+          if {[dict get $table $inst] eq [dict get $table $last] && ![dict exists $first_stages $inst]} {
+            set piece [lreplace $piece $index $index]
+            lappend piece $inst
+            set moved 1
             break
           }
         }
+        if {$moved} {
+          break
+        }
       }
-      lappend chains $ordered
+      if {!$moved} {
+        error "scan_stitch: a chain can end only on a synchronizer's first stage"
+      }
+    }
+    lappend chains [lmap inst $piece {list $inst [dict get $flop_domain $inst]}]
+  }
+
+  set hops 0
+  set cross_gate 0
+  foreach chain $chains {
+    set previous ""
+    foreach link $chain {
+      set gate [dict get $flop_gate [lindex $link 0]]
+      if {$previous ne ""} {
+        incr hops
+        if {$gate ne $previous} {
+          incr cross_gate
+        }
+      }
+      set previous $gate
     }
   }
+  puts "scan_stitch: [dict size $branches] clock branches, $hops scan hops, $cross_gate of them between branches"
 
   set report [open $report_file w]
   set lockups 0
@@ -195,7 +283,7 @@ proc scan_stitch {chain_count report_file} {
         set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
         [$inst findITerm QN] connect $net
       }
-      puts $report "chain $chain flop [$inst getName] $domain"
+      puts $report "chain $chain flop [$inst getName] $domain [dict get $flop_gate $inst]"
       set previous_domain $domain
       set previous_inst $inst
     }
