@@ -4,7 +4,9 @@ Saltpeter-FBC design review
 The plan was reviewed against the requirements from three sides: ordinary
 operation, limits and errors, and the budgets. Each fault below was shown with
 a concrete case worked through the plan. The last two rows came from a second
-reading of the reset cases. Every row's fix is in the design, and none eases a
+reading of the reset cases. Rows R18 to R22 came from reading the
+plan of release 1.1 against the record of release 1.0; they concern the
+layout flow, not the design. Every row's fix is in the design, and none eases a
 requirement. A ``+test=`` entry names a run of the top-level testbench. A
 fault is a patch in sign-off's faults check that takes the row's fix out
 again, and the run or check beside it must then fail.
@@ -163,3 +165,53 @@ row gives it at 8 lanes, with the 16-lane case in which it was found.
        term and loads only for a request, and the minimum core reset
        outlasts a capture under way.
      - ``+test=resets``; fault ``r17_snapshot_reset``
+   * - R18
+     - The ECO removes only the changed nets' wires, yet each of the
+       router's passes covers the whole block, about 18 minutes at 12
+       threads. Routing fewer nets saves nothing, and leaving the touched
+       neighbors' wires only adds pin-access retries, each a full route.
+     - minor
+     - The ECO's route works on its passes: the first routes the changed
+       nets, and marker-driven passes follow at once, skipping the router's
+       two wide passes, until one ends clean.
+     - ECO stage log: passes, markers and time, in the release 1.1 run
+       record
+   * - R19
+     - A fix of ``out_ready`` that names cells of one layout describes
+       nothing after a restitch; a stronger driver speeds all its loads at
+       FF, so more registers may miss hold; and the ECO repaired hold before
+       setup.
+     - serious
+     - The flow finds the port's buffer tree from ``out_ready``, keeps hold
+       buffers off it, repairs the port's paths with 20 ps of setup to spare
+       before hold repair, and repairs hold last in the ECO.
+     - ``make report-margins``: the ``out_ready`` class at SS, hold at FF;
+       sign-off timing
+   * - R20
+     - The port budgets count from the mean clock arrival of the port
+       registers when the constraints are read, so the flow, reading them
+       before the parasitics, timed the ports against a reference 10 ps
+       from sign-off's. Reading them after the parasitics alone times a
+       load set by the constraints wrongly.
+     - minor
+     - The ECO and the final stage read parasitics, constraints, parasitics.
+     - ``make flow-timing`` beside sign-off's figures, in the release 1.1
+       run record
+   * - R21
+     - Across clock gates 1.06 hold buffers serve a scan hop, inside one
+       gate's branch 0.012. Limits of 1,000 scan-hop and 3,000 hold buffers
+       would pass some 700 avoidable hops between branches.
+     - serious
+     - Chains stitched branch by branch: at most one hop between branches
+       for each gated branch and chain, at most 400 buffers on scan hops,
+       2,300 hold buffers in all.
+     - scan stitching's count at placement; ``make report-margins`` on the
+       final block
+   * - R22
+     - A setup floor of +20 ps on ``out_ready`` was an estimate, and the
+       flow repaired setup only to 0 to 10 ps, so nothing held the other
+       classes above the last release's worst.
+     - minor
+     - ``out_ready`` repaired with 20 ps to spare; the ECO repairs every
+       path to 12 ps; the worst class is named.
+     - ``make report-margins``; sign-off timing

@@ -13,12 +13,15 @@ foreach corner $corners {
   read_spef -corner $corner $::env(BUILD)/final/fbc.spef
 }
 
+# Worst slack over the path groups, one path from each
 proc worst {corner side} {
-  set path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1]
-  if {[llength $path] == 0} {
-    return "-"
+  set slacks [lmap path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] {
+    get_property $path slack
+  }]
+  if {[llength $slacks] == 0} {
+    error "final_timing: no $side path at $corner"
   }
-  return [format %.1f [get_property [lindex $path 0] slack]]
+  return [format %.1f [tcl::mathfunc::min {*}$slacks]]
 }
 set report [open $::env(REPORT) w]
 puts $report "mode corner setup_ps hold_ps"
