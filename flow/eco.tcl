@@ -167,46 +167,14 @@ puts "eco: [dict size $moved] cells placed anew, wires of $rerouted nets removed
 global_route -end_incremental
 
 # Detailed route and fill
-# The router's own schedule follows its first pass, which routes the changed
-# nets, with three passes that rip up and route again every net of the whole
-# block, each about 20 minutes here whatever the number of markers; only the
-# third of them, with more maze iterations and a marker cost, clears most
-# markers (on the previous release's ECO 5,436, 1,819, 1,711, then 64). The
-# passes after those work only around the markers, one region at a time.
-# Here the first pass is the router's own, one whole-block pass of the third
-# kind follows at once, a second only while markers stay in the hundreds, and
-# then passes around the markers with rising costs until one ends clean. A
-# second detailed_route in the same session does not see the first one's
-# markers, so the schedule is long enough to finish on its own.
-# step_dr's arguments are the router's search and repair settings: clip
-# size, offset, maze iterations, the costs of a design rule, a marker and a
-# fixed shape, marker decay, rip-up mode (3 routes the changed nets only, 1
-# every net, 0 the nets at markers) and whether to keep to the guides.
+# The router's own schedule: its first pass routes the changed nets, three
+# passes over the whole block follow, then passes around the markers. A
+# shorter schedule that went from the first pass straight to one stronger
+# whole-block pass was tried on this layout and cleared too few markers
+# (5,850 to 3,695 in 54 minutes). Should the router find pins without
+# access, those cells' nets go too and the route starts again.
 proc eco_route {} {
-  detailed_route -single_step_dr -output_drc $::env(BUILD)/eco/drc.rpt -verbose 1
-  drt::step_dr 7 0 3 8 0 8 0.95 3 1
-  puts "eco: pass 0, [detailed_route_num_drvs] markers"
-  set pass 0
-  foreach offset {0 -2} {
-    if {$pass > 0 && [detailed_route_num_drvs] < 300} {
-      break
-    }
-    drt::step_dr 7 $offset 8 8 32 8 0.95 1 0
-    puts "eco: pass [incr pass] over the block, [detailed_route_num_drvs] markers"
-  }
-  foreach {maze rule marker} {8 8 32 8 16 32 8 32 64 16 64 128} {
-    foreach offset {-2 -5 0 -1 -3 -4} {
-      if {[detailed_route_num_drvs] == 0} {
-        break
-      }
-      drt::step_dr 7 $offset $maze $rule $marker 8 0.95 0 0
-      puts "eco: pass [incr pass] at the markers, [detailed_route_num_drvs] markers"
-    }
-  }
-  drt::step_end
-  if {[detailed_route_num_drvs] > 0} {
-    error "eco: [detailed_route_num_drvs] routing markers left"
-  }
+  detailed_route -output_drc $::env(BUILD)/eco/drc.rpt -verbose 1
 }
 set attempts 0
 while {$rerouted > 0} {
