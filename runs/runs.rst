@@ -8,7 +8,8 @@ sign-off did not time, and the routed row of commit a1098c2, which has the
 flow's extraction before its timing ECO; the row of commit bd5dd86 is that
 block after the ECO, signed off at commit 554e664; the release row is
 that block rebuilt from an empty build folder and signed off with the
-release bars. DRC counts the router's markers. Area is standard
+release bars. The routed row of commit 11de528 is the flow's extraction
+before the ECO of release 1.1. DRC counts the router's markers. Area is standard
 cells and SRAMs.
 
 ======== ========== ========== ======== ======== ========= ===== =========== ===========================
@@ -35,4 +36,8 @@ a1098c2  global rt  -3.9       -20.5    +4.5     0         --    --          rou
 a1098c2  routed     +14.2      0        -7.7     0         0     --          route-a1098c2.rst
 bd5dd86  ECO        +11.0      0        +0.6     0         0     21,778      route-a1098c2.rst
 ca4a500  release    +11.0      0        +0.6     0         0     21,778      release-1.0.rst
+11de528  placement  +4.9       0        not run  not run   --    20,620      release-1.1.rst
+11de528  clock tree +11.1      0        -1.1     --        --    --          release-1.1.rst
+11de528  global rt  +6.1       0        +5.0     0         --    --          release-1.1.rst
+11de528  routed     +31.5      0        -3.1     0         0     --          release-1.1.rst
 ======== ========== ========== ======== ======== ========= ===== =========== ===========================

@@ -1,0 +1,166 @@
+Release 1.1 build and sign-off
+==============================
+
+Release 1.1 is release 1.0's RTL (frozen at commit 31429ec), bench and
+outline with a new layout flow: scan chains stitched by clock branch, the
+``out_ready`` paths repaired with 20 ps of setup to spare and no hold buffer
+on the port's own tree, hold repaired after setup in the ECO, parasitics
+read before and after the constraints in the ECO and the final stage, and a
+shorter route schedule in the ECO. A fresh clone at commit 11de528, with
+build/ linked to an empty folder, ran ``make signoff`` with the default
+thread counts (4, and 12 for detailed routing and the ECO). During its
+detailed routing the clone was brought to commit 61e8422, which changed the
+ECO's route schedule and the flow-timing report, neither of them an input
+of a stage that had run; every stage from the ECO on ran from commit
+61e8422. The work tree's own stages up to global route, run from the same
+inputs, gave byte-identical databases.
+
+Stages
+------
+
+Wall time and peak memory of each tool run on the 15-core, 48 GB machine
+(GNU time, build/stage-times.txt), beside release 1.0's rebuild:
+
+=========== ======== ============ ======= ============ =======
+Stage       Threads  1.1 wall     Peak    1.0 wall     Peak
+=========== ======== ============ ======= ============ =======
+synthesis   1        54 s         0.4 GB  38 s         0.3 GB
+floorplan   4        10 s         0.6 GB  8 s          0.6 GB
+place       4        5 min 2 s    1.9 GB  3 min 40 s   1.9 GB
+cts         4        4 min 19 s   1.6 GB  4 min 32 s   1.7 GB
+groute      4        5 min 24 s   2.3 GB  7 min 4 s    2.3 GB
+route       12       2 h 32 min   31.9 GB 1 h 38 min   30.2 GB
+extract     4        30 s         0.9 GB  28 s         0.9 GB
+eco         12       STAGE_ECO            1 h 35 min   35.3 GB
+finish      4        STAGE_FINISH         1 min 36 s   2.4 GB
+stream      1        STAGE_STREAM         10 s         1.0 GB
+=========== ======== ============ ======= ============ =======
+
+Scan chains by clock branch
+---------------------------
+
+The 11,980 scan flops hang from 109 clock gates, and 9 more hang from
+``cfg_clk`` and the rest from ``clk`` without a gate: 111 branches. The
+stitching orders them domain by domain, branch by branch, and within a
+branch in a serpentine of 20-row bands; the one order is cut into 16 chains
+of 748 or 749 flops. One lockup latch sits where a chain passes from
+``cfg_clk`` to ``clk``, and no chain ends on a synchronizer's first stage.
+
+==================================== ============ ============
+At placement                         Release 1.0  Release 1.1
+==================================== ============ ============
+scan hops                            11,964       11,964
+hops between clock branches          7,507        109
+hops inside one branch               4,457        11,855
+half-perimeter of the scan nets      82,823 um    109,238 um
+==================================== ============ ============
+
+The hop counts of release 1.0 are its record's; the half-perimeters come
+from both placements, release 1.0's rebuilt from its commit. A branch's
+serpentine spans the whole die where its flops do, so the scan nets grew
+by a third.
+
+Hold buffers by stage
+---------------------
+
+Counted in each stage's database (instances named ``hold<N>``); release
+1.0's from its record, its clock-tree stage rebuilt from its commit with the
+same count.
+
+================ ============ ============
+Stage            Release 1.0  Release 1.1
+================ ============ ============
+clock tree       8,688        1,762
+global route     1,120        111
+ECO              130          123
+all              9,938        1,996
+================ ============ ============
+
+The clock-tree stage's resizer message (RSZ-0032) reported 51 buffers in
+release 1.0 against the 8,688 that the database gained. An earlier run
+of this flow, before the paths from ``scan_en`` to the scan enables were
+left out of hold repair, showed the same: its first call stopped at its
+iteration bound (RSZ-0064) on a scan enable it could not mend, having added
+1,765 buffers to the database, and reported 2. Without those paths the call
+finished, and its message gave the 1,762 that the database gained. The
+message is therefore no count where a call stops at its bound; each stage
+now prints the count from the database.
+
+Placed cells by kind (``scripts/cell_kinds.py``):
+
+============== =============== ============== ============== ==============
+Kind           1.0 clock tree  1.1 clock tree 1.1 global rt  1.1 final
+============== =============== ============== ============== ==============
+logic          46,193          46,195         46,225         FINAL_LOGIC
+clock tree     2,130           2,132          2,132          FINAL_CLOCK
+port buffers   295             293            293            FINAL_PORT
+hold buffers   8,688           1,762          1,873          FINAL_HOLD
+all            57,306          50,382         50,523         FINAL_ALL
+============== =============== ============== ============== ==============
+
+Release 1.0's final block held 58,604 placed cells, 9,938 of them hold
+buffers (its record).
+
+out_ready at global route
+-------------------------
+
+The port's own tree is one buffer with six loads; the wide driver behind
+it is a buffer after three gates. On the global-route database of an
+earlier run of this flow, whose repair had no margin for the port, that buffer was a
+BUFx8 driving 99 loads with a 127 ps edge, and the class's worst setup was
++15.6 ps at SS. With the 20 ps margin the repair split the load (a BUFx3
+now drives 32), and the class's worst is +38.2 ps; the block's worst at
+global route is the counters' carry into ``count[31]``, +6.1 ps. The worst
+hold of an ``out_ready`` path at FF is +6.0 ps at ``beat_buffer.next_valid``.
+
+Detailed route
+--------------
+
+Clean after eight passes, 2 h 32 min at 12 threads, 31.9 GB, 543,778 um
+of wire and 703,587 vias (release 1.0: 522,407 um, 646,934 vias, 1 h 38 min):
+
+====================== =========== =========
+Pass                   Markers     Time
+====================== =========== =========
+0, whole block         19,411      23 min 49 s
+1, whole block         2,664       38 min 11 s
+2, whole block         1,869       28 min 42 s
+3, whole block         87          21 min 15 s
+4, at the markers      16          25 min 58 s
+5, at the markers      4           6 min 13 s
+6, at the markers      4           0 s
+7, at the markers      0           4 min 38 s
+====================== =========== =========
+
+The passes at the markers ran on about one core: 87 markers took 26
+minutes. The extra wire is mostly the scan nets'.
+
+Timing ECO
+----------
+
+On the extracted routed block the ECO found setup +31.5 ps and hold
+-3.1 ps (SS and FF, ``func``), -13.6 ps with ``scan_en`` free. It made 14
+slew buffers on 9 nets; setup repair to 12 ps found nothing to do, and hold
+repair, after it, made 123 hold buffers and left hold at +2.1 ps, setup at
++38.4 ps. 141 cells were placed anew and the wires of 1,119 nets removed
+(release 1.0: 141 and 1,196).
+
+A shorter route schedule was tried first: the router's first pass, which
+routes the changed nets, then one whole-block pass with more maze
+iterations and a marker cost, then passes at the markers only. It did not
+converge fast enough and was stopped during its third pass:
+
+======================================== ======== ===========
+Pass                                     Markers  Time
+======================================== ======== ===========
+0, the changed nets                      5,850    24 min 51 s
+1, whole block, 8 maze iterations        3,695    54 min 11 s
+======================================== ======== ===========
+
+Release 1.0's ECO, with the router's own schedule, went 5,436, 1,819,
+1,711, 64, 16, 0; the detailed route above cleared 1,869 markers to 87 in
+its third whole-block pass (21 min). The guessed settings of the stronger
+pass are not the router's own, and the passes at the markers ran on about
+one core, so a schedule that reaches them with thousands of markers would
+be slower still. The ECO went back to the router's own schedule and was
+started again from the routed database.
