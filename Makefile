@@ -444,6 +444,13 @@ MARGIN_INPUTS := $(BUILD)/final/$(DESIGN).odb $(FINAL_SPEF) $(BUILD)/cts/$(DESIG
   constraints/func.sdc constraints/shift.sdc flow/setup.tcl scripts/margins.tcl scripts/margins.py \
   scripts/hold_buffer_stages.py runs/signoff.csv
 
+# Placed cells by kind on the final database: logic, clock tree, port
+# buffers and hold buffers
+.PHONY: report-cells
+report-cells: $(BUILD)/final/$(DESIGN).odb scripts/cell_kinds.py
+	@mkdir -p $(CHECKS)
+	$(OPENROAD_PYTHON) scripts/cell_kinds.py $< 2>&1 | grep -v '^\[' | tee $(CHECKS)/cells.txt
+
 .PHONY: report-margins
 report-margins: $(CHECKS)/margins.txt
 

@@ -68,6 +68,7 @@ The tools the project needs are on the machine: `signoff` (the project's sign-of
 | `make check-targets`, `make check-fails` | the project's checks of the targets that sign-off does not measure, and each check rejecting its bad input |
 | `make pin-map`, `make clock-insertion`, `make scan-enable-timing` | the hand-off notes' pin tables from the abstract, and the clock latencies and `scan_en` window that they give, on the final block at SS, TT and FF |
 | `make report-margins` | setup at SS and hold at FF of the final database by class of endpoint, and the hold buffers of each class, in build/fbc/checks/margins.txt |
+| `make report-cells` | placed cells of the final database by kind: logic, clock tree, port buffers and hold buffers |
 | `make flow-timing` | the flow's own worst setup and hold on the final block in `func` and `shift` at SS, TT and FF, in build/fbc/final/timing.txt, to set beside sign-off's |
 | `make signoff` | the whole flow to GDS, the hand-off, a full `signoff run` and the project's checks; `SIGNOFF_FLAGS=--record` records runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars (one at a time) |
 | `python3 model/generate_cases.py` | regenerates the test vectors in tests/cases/ |
