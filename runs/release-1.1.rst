@@ -164,3 +164,28 @@ pass are not the router's own, and the passes at the markers ran on about
 one core, so a schedule that reaches them with thousands of markers would
 be slower still. The ECO went back to the router's own schedule and was
 started again from the routed database.
+
+The ECO with the router's own schedule, started again at commit 4d9a5e0
+from the same routed database, made the same repair (123 hold buffers,
+1,996 in all) and went through its first pass in 24 min 38 s to the same
+5,850 markers. Its route, the final stage, the views, sign-off and the
+project's checks had not finished when this record was written; so far
+nothing of release 1.1 is signed off.
+
+Open and next
+-------------
+
+- Finish the ECO, the final stage and the views; update the committed views;
+  then ``signoff run signoff/fbc.toml --record`` and ``--release`` on this
+  build, and the project's checks (power at each load, clock tree, margins
+  by class with the hops between branches and their hold buffers).
+- The flow's final worst slacks beside sign-off's (``make flow-timing``),
+  in each mode and corner, once the final block exists.
+- Sign-off's job count: two runs at different counts, to show that its
+  figures do not depend on it (``SIGNOFF_JOBS`` now defaults to every core).
+- The ECO route stays at the router's own schedule, so the stage's time is
+  about release 1.0's or more. The passes at the markers run on about one
+  core; a lower marker count entering them is what shortens the stage.
+- Stitch each branch in local pieces, ordered so that the chains' hops stay
+  short: the scan nets are a third longer than with chains cut by location,
+  and the detailed route took 2 h 32 min against 1 h 38 min.

@@ -73,4 +73,14 @@ The tools the project needs are on the machine: `signoff` (the project's sign-of
 | `make signoff` | the whole flow to GDS, the hand-off, a full `signoff run` and the project's checks; `SIGNOFF_FLAGS=--record` records runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars (one at a time) |
 | `python3 model/generate_cases.py` | regenerates the test vectors in tests/cases/ |
 
-`.ci/run` installs what is missing and calls `make ci`. `THREADS` pins the thread count of the layout tools (default 4) and `ROUTE_THREADS` that of detailed routing and the ECO (default 12). The router repeats a result exactly only at the same count, so the defaults are the counts that built the signed-off block, and a plain `make signoff` rebuilds it. On a 15-core machine with 48 GB the stages take 3 h 31 min from an empty build folder, 1 h 38 min of it in detailed routing and 1 h 35 min in the ECO, which peaks at 35.3 GB; the hand-off views then take about 6 minutes, sign-off with its twelve faults about 23 minutes at `THREADS=8` (11.8 GB), and the project's checks about 16 minutes (runs/release-1.0.rst).
+`.ci/run` installs what is missing and calls `make ci`. `THREADS` pins the thread count of the layout tools (default 4) and `ROUTE_THREADS` that of detailed routing and the ECO (default 12). The router repeats a result exactly only at the same count, so the defaults are the counts that built the signed-off block, and a plain `make signoff` rebuilds it. Sign-off takes `SIGNOFF_JOBS` cores, by default all that the machine has, since it runs after the stages. A sign-off run that stops or ends in SIGNOFF ERROR leaves its log as build/signoff/fbc.unfinished.log, and make runs it again.
+
+Stage times are measured runs, not bounds. On 15-core, 48 GB machines of one kind, from an empty build folder:
+
+| Run | Stages | Detailed route | ECO | Sign-off |
+|---|---|---|---|---|
+| release 1.0 rebuild (runs/release-1.0.rst) | 3 h 31 min | 1 h 38 min, 30.2 GB | 1 h 35 min, 35.3 GB | 22 min at 8 jobs, 11.8 GB |
+| release 1.0, rebuilt on a second machine of the kind | 4 h 41 min | 1 h 59 min, 31.1 GB | 2 h 18 min, 35.4 GB | 53 min at 4 jobs |
+| release 1.1 flow (runs/release-1.1.rst) | not finished | 2 h 32 min, 31.9 GB | not finished | not run |
+
+The hand-off views take about 6 minutes and the project's checks about 16 (runs/release-1.0.rst).
