@@ -168,9 +168,56 @@ started again from the routed database.
 The ECO with the router's own schedule, started again at commit 4d9a5e0
 from the same routed database, made the same repair (123 hold buffers,
 1,996 in all) and went through its first pass in 24 min 38 s to the same
-5,850 markers. Its route, the final stage, the views, sign-off and the
-project's checks had not finished when this record was written; so far
-nothing of release 1.1 is signed off.
+5,850 markers, its second to 1,811. Twelve minutes into the third pass,
+1 h 7 min into the route, the router stopped with DRT-1231 at the scan input
+of ``block_path.fallback_encoder.code_holder.first_carry[45]``, a cell that
+the ECO had not touched. As in release 1.0, the stage removed that cell's
+nets' wires and started the route again from its first pass, which costs a
+whole route. The final stage, the views, sign-off and the project's checks
+had not run when this record was written; nothing of release 1.1 is signed
+off.
+
+Margins of the routed block before the ECO
+------------------------------------------
+
+``make report-margins``'s scripts (margins.tcl per session, then
+hold_buffer_stages.py and margins.py) were run by hand on the routed
+database and its extraction, before the ECO, since the final block does
+not exist yet. The ECO's 123 hold buffers are therefore not in these
+figures.
+
+Worst setup in ``func`` at SS +31.72 ps, at ``out_data[4]`` from
+``out_ready`` (the class's target is +20 ps); the next class is the
+clock-gate enables at +32.7 ps, then the counters at +38.4 ps. Worst hold at
+FF -3.14 ps, in the output queue registers from the packer, which the ECO
+repairs. Hold buffers by class of the endpoint they feed::
+
+  class                                    endpoints  setup ps  hold ps    cts groute  buffers
+  port, pix_data in                              256      97.3      2.9    747      0      747
+  registers, block_path.fallback_encoder        1142     116.0      0.5    270     12      282
+  registers, block_path.block_encoder           1426     140.6      3.3    226     15      241
+  registers, block_path.quad_encoder            1430     101.7      0.8    161      5      166
+  scan hops                                    11997     165.7      1.5    100     52      152
+  registers, block_path.packer                   503     342.4      1.2    101     14      115
+  registers, output_queue                       2029     392.6     -3.1     76      0       76
+  (eleven smaller classes)                                                  81     13       94
+  all                                          26441      31.7     -3.1   1762    111     1873
+
+Register pairs at FF by the clock gates of the launching and capturing
+flop::
+
+  class                gates      endpoints buffered buffers midway ps late-early ps  hold ps
+  scan hops            same           11856       87      97       0.0          30.7     1.49
+  scan hops            different        108        5       7       0.3          30.3     2.87
+  registers            same             546       20      23       0.0          29.7     3.30
+  registers            different      10721      730     940       0.8          31.2    -3.14
+
+On release 1.0's final block the scan hops held 8,056 buffers, 7,962 of
+them on 7,507 hops between gates. Here the pairs table counts 104 buffers
+on the 11,964 scan hops, and the class table, which gives each buffer to
+the most critical endpoint that it feeds, 152 to the scan-hop class: either
+is within the target of 400, before the ECO. The functional register pairs between gates
+keep 940 buffers, as in release 1.0 (1,032); stitching does not touch them.
 
 Open and next
 -------------
