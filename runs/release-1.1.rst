@@ -173,9 +173,15 @@ from the same routed database, made the same repair (123 hold buffers,
 of ``block_path.fallback_encoder.code_holder.first_carry[45]``, a cell that
 the ECO had not touched. As in release 1.0, the stage removed that cell's
 nets' wires and started the route again from its first pass, which costs a
-whole route. The final stage, the views, sign-off and the project's checks
-had not run when this record was written; nothing of release 1.1 is signed
-off.
+whole route. That retry could not end before the session did, and was
+stopped. The final stage, the views, sign-off and the project's checks
+have not run; nothing of release 1.1 is signed off.
+
+The cell was neither placed anew nor beside a cell that was, and its scan
+input's net kept its wires. The ECO's steps up to the route, run again
+with ``pin_access`` in place of the route, found an access point for every
+pin, so a check of pin access before the route would not have caught it:
+the pin lost its access during a whole-block pass.
 
 Margins of the routed block before the ECO
 ------------------------------------------
