@@ -8,8 +8,7 @@ The routed block of release 1.0 (runs/release-1.0.rst): the SRAM columns sit on 
 
 ## Status: release 1.0; release 1.1 in progress
 
-Release 1.1 keeps release 1.0's RTL, bench and outline and changes the layout flow: scan chains stitched by clock branch, the `out_ready` paths repaired with 20 ps of setup to spare, hold repaired after setup in the ECO, parasitics read before and after the constraints, and a shorter ECO route schedule (runs/release-1.1.rst). Its block is being built from an empty build folder; the figures below are still release 1.0's, and nothing of release 1.1 is signed off yet.
-
+Release 1.1 keeps release 1.0's RTL, bench and outline and changes the layout flow: scan chains stitched by clock branch, the `out_ready` paths repaired with 20 ps of setup to spare, hold repaired after setup in the ECO, and parasitics read before and after the constraints (runs/release-1.1.rst). Its block was built from an empty build folder through detailed routing; its ECO has not finished (a shorter route schedule was tried and dropped, and the router's own schedule met one pin-access stop and restarted). The figures below are still release 1.0's, and nothing of release 1.1 is signed off yet.
 
 Release 1.0 is signed off. In a fresh clone whose build folder started empty, `make signoff` built the block, and `signoff run signoff/fbc.toml --release` ended in SIGNOFF PASS on it at commit ca4a500, in `func` and `shift` at SS, TT and FF, comparing its figures with runs/signoff.csv, which the `--record` run on the same block (commit f6965d1, also SIGNOFF PASS) wrote; a plain `make signoff` at commit 0f141ca on the same build passes sign-off too. The figures below come from those runs and the project's checks on the same block (runs/release-1.0.rst); doc/release_notes.rst lists what the release contains. The rebuild reproduced every stage database of the fourth routed block (runs/route-a1098c2.rst) byte for byte.
 
