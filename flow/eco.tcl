@@ -165,47 +165,49 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $moved] cells placed anew, wires of $rerouted nets removed"
 
-# Pins that reach across a routing cell's edge by a sliver
-# A kept net whose pin crosses a global-routing cell's edge by 2 nm stopped
-# the router with DRT-1231 once a whole-block pass put a worker's edge on
-# that line (the scan inputs of first_carry[45] and [26] in the fallback
-# encoder, one column of flops). Routed again from scratch, such a net met no
-# stop, so every net with a pin of that kind goes too.
-set sliver 2
-set grid [$block getGCellGrid]
-set lines [list [$grid getGridX] [$grid getGridY]]
-proc crosses_by_sliver {low high lines sliver} {
-  set index [lsearch -sorted -integer -bisect $lines $low]
-  foreach line [lrange $lines [expr {$index + 1}] end] {
-    if {$line >= $high} {
-      break
-    }
-    if {min($line - $low, $high - $line) <= $sliver} {
-      return 1
+# Pins across a routing cell's edge
+# A kept net whose pin has an M2 shape across the edge of a global-routing
+# cell in x stopped the router with DRT-1231 in its third whole-block pass,
+# three times on the second block of release 1.1 (the scan inputs of
+# first_carry[45] and [26] in the fallback encoder, the D input of an output
+# queue register). Each stop costs a whole route, and routed again from
+# scratch such a net met no stop, so every net with such a pin goes too.
+set m2_pins {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[[$shape getTechLayer] getName] eq "M2"} {
+            dict set m2_pins [$master getName]/[$mterm getName] 1
+          }
+        }
+      }
     }
   }
-  return 0
 }
-set slivers 0
+set grid_x [[$block getGCellGrid] getGridX]
+set crossing 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    if {![dict exists $m2_pins [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]} {
       continue
     }
     set box [$iterm getBBox]
-    if {[crosses_by_sliver [$box xMin] [$box xMax] [lindex $lines 0] $sliver]
-        || [crosses_by_sliver [$box yMin] [$box yMax] [lindex $lines 1] $sliver]} {
+    set index [lsearch -sorted -integer -bisect $grid_x [$box xMin]]
+    set line [lindex $grid_x [expr {$index + 1}]]
+    if {$line ne "" && $line < [$box xMax]} {
       odb::dbWire_destroy [$net getWire]
-      incr slivers
+      incr crossing
       incr rerouted
       break
     }
   }
 }
-puts "eco: wires of $slivers more nets removed, whose pins cross a routing cell's edge by $sliver nm or less"
+puts "eco: wires of $crossing more nets removed, whose pins cross a routing cell's edge on M2"
 global_route -end_incremental
 
 # Detailed route and fill
