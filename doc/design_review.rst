@@ -6,8 +6,8 @@ operation, limits and errors, and the budgets. Each fault below was shown with
 a concrete case worked through the plan. The last two rows came from a second
 reading of the reset cases. Rows R18 to R22 came from reading the
 plan of release 1.1 against the record of release 1.0; they concern the
-layout flow, not the design. Every row's fix is in the design, and none eases a
-requirement. A ``+test=`` entry names a run of the top-level testbench. A
+layout flow, not the design. Every row's fix is in the design except R18's,
+which was tried and stays open, and none eases a requirement. A ``+test=`` entry names a run of the top-level testbench. A
 fault is a patch in sign-off's faults check that takes the row's fix out
 again, and the run or check beside it must then fail.
 
@@ -171,11 +171,15 @@ row gives it at 8 lanes, with the 16-lane case in which it was found.
        threads. Routing fewer nets saves nothing, and leaving the touched
        neighbors' wires only adds pin-access retries, each a full route.
      - minor
-     - The ECO's route works on its passes: the first routes the changed
-       nets, and marker-driven passes follow at once, skipping the router's
-       two wide passes, until one ends clean.
-     - ECO stage log: passes, markers and time, in the release 1.1 run
-       record
+     - Open. A schedule of the first pass and one stronger whole-block
+       pass, tried on the release 1.1 block, cleared markers too slowly
+       (5,850 to 3,695 in 54 minutes), so the ECO keeps the router's own
+       schedule. The retries are cut instead: nets with a pin whose M2
+       shape crosses a routing cell's edge in x are routed again with the
+       changed ones, since three such pins stopped the router with
+       DRT-1231, each stop a whole route.
+     - ECO stage log: passes, markers, stops and time, in the release 1.1
+       run record
    * - R19
      - A fix of ``out_ready`` that names cells of one layout describes
        nothing after a restitch; a stronger driver speeds all its loads at

@@ -5,15 +5,15 @@ Release 1.1 is release 1.0's RTL (frozen at commit 31429ec), bench and
 outline with a new layout flow: scan chains stitched by clock branch, the
 ``out_ready`` paths repaired with 20 ps of setup to spare and no hold buffer
 on the port's own tree, hold repaired after setup in the ECO, parasitics
-read before and after the constraints in the ECO and the final stage, and a
-shorter route schedule in the ECO. A fresh clone at commit 11de528, with
-build/ linked to an empty folder, ran ``make signoff`` with the default
-thread counts (4, and 12 for detailed routing and the ECO). During its
-detailed routing the clone was brought to commit 61e8422, which changed the
-ECO's route schedule and the flow-timing report, neither of them an input
-of a stage that had run; every stage from the ECO on ran from commit
-61e8422. The work tree's own stages up to global route, run from the same
-inputs, gave byte-identical databases.
+read before and after the constraints in the ECO and the final stage, and
+the nets most likely to stop the ECO's router routed from scratch. A fresh
+clone at commit 11de528, with build/ linked to an empty folder, ran ``make
+signoff`` with the default thread counts (4, and 12 for detailed routing
+and the ECO) through detailed routing. The ECO then ran from that routed
+database at commits 61e8422, 4d9a5e0, 424b99f and 44f6e78, each of which
+changed only the ECO or reports after it (section Timing ECO). The work
+tree's own stages up to global route, run from the same inputs, gave
+byte-identical databases.
 
 Stages
 ------
@@ -31,9 +31,9 @@ cts         4        4 min 19 s   1.6 GB  4 min 32 s   1.7 GB
 groute      4        5 min 24 s   2.3 GB  7 min 4 s    2.3 GB
 route       12       2 h 32 min   31.9 GB 1 h 38 min   30.2 GB
 extract     4        30 s         0.9 GB  28 s         0.9 GB
-eco         12       STAGE_ECO            1 h 35 min   35.3 GB
-finish      4        STAGE_FINISH         1 min 36 s   2.4 GB
-stream      1        STAGE_STREAM         10 s         1.0 GB
+eco         12       not finished         1 h 35 min   35.3 GB
+finish      4        not run              1 min 36 s   2.4 GB
+stream      1        not run              10 s         1.0 GB
 =========== ======== ============ ======= ============ =======
 
 Scan chains by clock branch
@@ -171,17 +171,56 @@ from the same routed database, made the same repair (123 hold buffers,
 5,850 markers, its second to 1,811. Twelve minutes into the third pass,
 1 h 7 min into the route, the router stopped with DRT-1231 at the scan input
 of ``block_path.fallback_encoder.code_holder.first_carry[45]``, a cell that
-the ECO had not touched. As in release 1.0, the stage removed that cell's
-nets' wires and started the route again from its first pass, which costs a
-whole route. That retry could not end before the session did, and was
-stopped. The final stage, the views, sign-off and the project's checks
-have not run; nothing of release 1.1 is signed off.
+the ECO had not touched. The stage removed that cell's nets' wires and
+started the route again from its first pass, and that retry was stopped at
+the end of the session. The cell was neither placed anew nor beside a cell
+that was, and its scan input's net kept its wires. The ECO's steps up to
+the route, run again with ``pin_access`` in place of the route, found an
+access point for every pin, so a check of pin access before the route
+would not have caught it.
 
-The cell was neither placed anew nor beside a cell that was, and its scan
-input's net kept its wires. The ECO's steps up to the route, run again
-with ``pin_access`` in place of the route, found an access point for every
-pin, so a check of pin access before the route would not have caught it:
-the pin lost its access during a whole-block pass.
+In the next session the stage ran again from the same routed database, and
+the router stopped three more times, each time in its third pass, about
+12 minutes in, and each stop cost a whole route of about 70 minutes:
+
+============ ================================ ======= ======= =====================================
+Commit       Nets whose wires go              Pass 0  Pass 1  Stop in pass 2
+============ ================================ ======= ======= =====================================
+4d9a5e0      1,119 changed                    5,850   1,811   ``first_carry[45]/SI``
+4d9a5e0      the same and ``[45]``'s nets     7,579   3,534   ``first_carry[26]/SI``
+424b99f      1,119, and 897 with a pin 2 nm   7,716   1,903   ``output_queue.storage[1].group[2]``
+             or less across a cell edge                       ``.group_data[64]/D``
+44f6e78      1,119, and 5,539 with a pin      15,323  2,340   none by 70% of the pass (16 min);
+             whose M2 shape crosses a cell                    still running when recorded
+             edge in x
+============ ================================ ======= ======= =====================================
+
+(markers after each pass). The third attempt of the first run, with both
+flops' nets gone, reached 9,308 markers after its first pass and was
+stopped; a retry in one session does not start from the same state, since
+its first pass ends with more markers each time.
+
+The three pins have one thing in common. Each is a pin of ``SDFHx1`` with
+an M2 shape, and each shape crosses an edge of the global-routing cells
+(0.570 um wide) in x: the two scan inputs, of flops in one column at
+x = 80.352 um, run from 80.813 to 80.942 um across the edge at 80.940 um;
+the D input runs from 84.902 to 85.054 um across the edge at 84.930 um.
+Both edges are lines 142 and 149, and 142 - 2 and 149 - 2 are multiples of
+7. An explanation that fits all three stops, not confirmed in the router's
+code: the third pass shifts its 7-cell workers by five cells, which puts a
+worker's edge on those lines, while the first two passes, at shifts of 0
+and 2, do not; a kept net's pin that its worker holds only in part then
+has no access point inside it. A net routed from scratch was never stopped
+so. The 2 nm rule of commit 424b99f was too narrow, and commit 44f6e78
+removes the wires of every net with a pin whose M2 shape crosses a cell
+edge in x, 5,883 nets beyond the 1,119 changed ones, and keeps the retry.
+
+At commit 44f6e78 the ECO routed 6,658 nets from scratch: its first pass
+ended with 15,323 markers (about 29 min), its second with 2,340 (about
+28 min),
+and its third pass was at 70% with 2,095 markers after 16 minutes, past
+the point of every earlier stop, when this record was written. The run
+went on; its end is not part of this record.
 
 Margins of the routed block before the ECO
 ------------------------------------------
@@ -228,10 +267,17 @@ keep 940 buffers, as in release 1.0 (1,032); stitching does not touch them.
 Open and next
 -------------
 
-- Finish the ECO, the final stage and the views; update the committed views;
-  then ``signoff run signoff/fbc.toml --record`` and ``--release`` on this
-  build, and the project's checks (power at each load, clock tree, margins
-  by class with the hops between branches and their hold buffers).
+- Show that the ECO of commit 44f6e78 passes the router's third pass. It
+  removes the wires of 5,539 nets beyond the 1,119 changed ones; its first
+  pass began at 18:28 in the session and had not ended when the session
+  had to land.
+- Since the flow changed after the route, build the block in one go from an
+  empty build folder at the final commit, then finish, views, ``make
+  update-views``, and ``signoff run signoff/fbc.toml --record`` and
+  ``--release`` on that build, with the project's checks (power at each
+  load, clock tree, margins by class with the hops between branches and
+  their hold buffers). That takes about 5 h 30 min at the measured stage
+  times, so it starts early in a session.
 - The flow's final worst slacks beside sign-off's (``make flow-timing``),
   in each mode and corner, once the final block exists.
 - Sign-off's job count: two runs at different counts, to show that its
