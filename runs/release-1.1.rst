@@ -190,8 +190,8 @@ Commit       Nets whose wires go              Pass 0  Pass 1  Stop in pass 2
 4d9a5e0      the same and ``[45]``'s nets     7,579   3,534   ``first_carry[26]/SI``
 424b99f      1,119, and 897 with a pin 2 nm   7,716   1,903   ``output_queue.storage[1].group[2]``
              or less across a cell edge                       ``.group_data[64]/D``
-44f6e78      1,119, and 5,539 with a pin      15,323  2,340   none by 70% of the pass (16 min);
-             whose M2 shape crosses a cell                    still running when recorded
+44f6e78      1,119, and 5,539 with a pin      15,323  2,340   none; the pass ended with 1,980
+             whose M2 shape crosses a cell                    markers
              edge in x
 ============ ================================ ======= ======= =====================================
 
@@ -218,9 +218,9 @@ edge in x, 5,883 nets beyond the 1,119 changed ones, and keeps the retry.
 At commit 44f6e78 the ECO routed 6,658 nets from scratch: its first pass
 ended with 15,323 markers (about 29 min), its second with 2,340 (about
 28 min),
-and its third pass was at 70% with 2,095 markers after 16 minutes, past
-the point of every earlier stop, when this record was written. The run
-went on; its end is not part of this record.
+and its third pass ended with 1,980 markers and no stop (about 24 min).
+The run went on into the passes at the markers; its end is not part of
+this record.
 
 Margins of the routed block before the ECO
 ------------------------------------------

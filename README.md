@@ -8,7 +8,7 @@ The routed block of release 1.0 (runs/release-1.0.rst): the SRAM columns sit on 
 
 ## Status: release 1.0; release 1.1 in progress
 
-Release 1.1 keeps release 1.0's RTL, bench and outline and changes the layout flow: scan chains stitched by clock branch, the `out_ready` paths repaired with 20 ps of setup to spare, hold repaired after setup in the ECO, and parasitics read before and after the constraints (runs/release-1.1.rst). Its block was built from an empty build folder through detailed routing at commit 11de528: 1,873 hold buffers before the ECO against 9,808 at the same point of release 1.0, and 109 scan hops between clock branches against 7,507. Its ECO has not finished. The router stopped four times with DRT-1231 in its third pass on pins of untouched flops, each stop costing a whole route of about 70 minutes; the three pins seen each have an M2 shape across a routing cell's edge, and the ECO now routes such nets from scratch (commit 44f6e78). That run passed the point of the earlier stops in the third pass, but it had not ended when this README was written. The figures below are still release 1.0's, and nothing of release 1.1 is signed off.
+Release 1.1 keeps release 1.0's RTL, bench and outline and changes the layout flow: scan chains stitched by clock branch, the `out_ready` paths repaired with 20 ps of setup to spare, hold repaired after setup in the ECO, and parasitics read before and after the constraints (runs/release-1.1.rst). Its block was built from an empty build folder through detailed routing at commit 11de528: 1,873 hold buffers before the ECO against 9,808 at the same point of release 1.0, and 109 scan hops between clock branches against 7,507. Its ECO has not finished. The router stopped four times with DRT-1231 in its third pass on pins of untouched flops, each stop costing a whole route of about 70 minutes; the three pins seen each have an M2 shape across a routing cell's edge, and the ECO now routes such nets from scratch (commit 44f6e78). That run got through the third pass without a stop (1,980 markers after it), but it had not ended when this README was written. The figures below are still release 1.0's, and nothing of release 1.1 is signed off.
 
 Release 1.0 is signed off. In a fresh clone whose build folder started empty, `make signoff` built the block, and `signoff run signoff/fbc.toml --release` ended in SIGNOFF PASS on it at commit ca4a500, in `func` and `shift` at SS, TT and FF, comparing its figures with runs/signoff.csv, which the `--record` run on the same block (commit f6965d1, also SIGNOFF PASS) wrote; a plain `make signoff` at commit 0f141ca on the same build passes sign-off too. The figures below come from those runs and the project's checks on the same block (runs/release-1.0.rst); doc/release_notes.rst lists what the release contains. The rebuild reproduced every stage database of the fourth routed block (runs/route-a1098c2.rst) byte for byte.
 
