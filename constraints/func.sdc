@@ -59,10 +59,13 @@ set_output_delay {*}$core -max 375 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # Resets assert asynchronously and are released through two-flop
-# synchronizers in both domains. One period of its own clock bounds the way
-# from each pin to the synchronizers and on through their asynchronous arcs to
-# the handshake outputs that the reset forces low, so that the neighbor sees
-# them low at the next edge within its own budget.
+# synchronizers in both domains. Through the synchronizers' asynchronous
+# arcs the assertion reaches the handshake outputs that the reset forces low,
+# registers that the reset clears, and the first stage of a further
+# synchronizer wherever a register that the reset leaves in place loads
+# under it: the core's mask, and the register port's toggle, resend flag and
+# clock gates. One period of its own clock bounds that way, so that the
+# neighbor sees the outputs low at the next edge within its own budget.
 set_max_delay -ignore_clock_latency 937.5 -from [get_ports rst_n]
 # Likewise for the register port reset, on cfg_clk
 set_max_delay -ignore_clock_latency 5000 -from [get_ports cfg_rst_n]

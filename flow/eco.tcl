@@ -172,6 +172,8 @@ puts "eco: [dict size $moved] cells placed anew, wires of $rerouted nets removed
 # first_carry[45] and [26] in the fallback encoder, the D input of an output
 # queue register). Each stop costs a whole route, and routed again from
 # scratch such a net met no stop, so every net with such a pin goes too.
+# Where the repair changed nothing, every wire stays and the router is not
+# run.
 set m2_pins {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
@@ -189,6 +191,9 @@ foreach library [[ord::get_db] getLibs] {
 set grid_x [[$block getGCellGrid] getGridX]
 set crossing 0
 foreach net [$block getNets] {
+  if {$rerouted == 0} {
+    break
+  }
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }

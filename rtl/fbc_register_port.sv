@@ -4,6 +4,10 @@
 // write and whenever either domain leaves reset. A counter read raises a
 // request into the core domain, waits for its acknowledge and then copies
 // the core's held snapshot into cfg_rdata.
+// Registers that a reset does not clear load only through signals that
+// change at edges of cfg_clk: both resets assert asynchronously, so each
+// reaches the mask toggle, the resend flag and the clock gates through a
+// synchronizer of its own.
 module fbc_register_port
   import fbc_pkg::*;
 (
@@ -28,6 +32,9 @@ module fbc_register_port
   localparam logic [3:0] MODE_MASK = 4'd0;
 
   logic reset;
+  logic reset_clocked_n;
+  logic reset_clocked;
+  logic core_reset_clocked_n;
   logic acknowledge;
   logic acknowledge_synchronized;
   logic access;
@@ -45,6 +52,20 @@ module fbc_register_port
   assign reset = !reset_n;
   assign cfg_ack = acknowledge & reset_n;
 
+  fbc_synchronizer reset_synchronizer (
+    .clk     (cfg_clk),
+    .data_in (reset_n),
+    .data_out(reset_clocked_n)
+  );
+
+  assign reset_clocked = !reset_clocked_n;
+
+  fbc_synchronizer core_reset_synchronizer (
+    .clk     (cfg_clk),
+    .data_in (core_reset_n),
+    .data_out(core_reset_clocked_n)
+  );
+
   fbc_synchronizer acknowledge_synchronizer (
     .clk     (cfg_clk),
     .data_in (counter_acknowledge),
@@ -61,7 +82,7 @@ module fbc_register_port
   assign counter_done = counter_request & acknowledge_synchronized;
 
   // The mask is sent again once both domains are out of reset.
-  assign send = mask_write | (resend & core_reset_n);
+  assign send = mask_write | (resend & core_reset_clocked_n);
 
   always_ff @(posedge cfg_clk) begin
     if (reset) begin
@@ -88,14 +109,14 @@ module fbc_register_port
         mask <= cfg_wdata[2:0];
       end
       mask_toggle <= mask_toggle ^ send;
-      resend <= !core_reset_n | (resend & !send);
+      resend <= !core_reset_clocked_n | (resend & !send);
     end
   end
 
   // Counter select, held for the whole request
   fbc_clock_gate select_gate (
     .clk        (cfg_clk),
-    .enable     (counter_start | reset),
+    .enable     (counter_start | reset_clocked),
     .test_enable(scan_en),
     .gated_clk  (select_clock)
   );
@@ -107,7 +128,7 @@ module fbc_register_port
   // Read data
   fbc_clock_gate read_gate (
     .clk        (cfg_clk),
-    .enable     (immediate_read | counter_done | reset),
+    .enable     (immediate_read | counter_done | reset_clocked),
     .test_enable(scan_en),
     .gated_clk  (read_clock)
   );
