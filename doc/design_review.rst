@@ -92,8 +92,11 @@ row gives it at 8 lanes, with the 16-lane case in which it was found.
        shortens the leg to about 256 um, which saves only about 18 ps
        (estimate).
      - serious
-     - North leg on M7 with one repeater, strong SLVT trunk buffers from a
-       clock-buffer list, LVT flops, one buffer level below each gate.
+     - A trunk of strong SLVT buffers from a clock-buffer list, one beside
+       the pin and one at least every 110 um along the legs east and north to
+       the tree's root, and LVT flops. The flow sets no layer for the north
+       leg, so it is not held to M7: the router put it on M5 on the release
+       1.0 block, where insertion delay and skew still meet their limits.
      - project clock-tree script at SS, sign-off timing; fault
        ``r8_clock_tree_without_trunk``
    * - R9

@@ -41,11 +41,11 @@ Port           Dir  Width Function
 ============== ==== ===== =====================================================
 
 A transfer on either stream takes place at a rising edge of ``clk`` at which
-both valid and ready are high. ``pix_ready`` comes straight from a register.
-``out_valid``, ``out_data`` and ``out_last`` come from registers through a
-two-way multiplexer whose select is ``out_ready``, so a beat that is not taken
-stays on the port, unchanged, until it is taken. ``out_valid`` never falls
-without a transfer, except at a core reset.
+both valid and ready are high. ``pix_ready``, ``out_valid``, ``out_data`` and
+``out_last`` come straight from registers. ``out_ready`` selects what the
+output registers load at the next edge, so a beat that is not taken stays on
+the port, unchanged, until it is taken. ``out_valid`` never falls without a
+transfer, except at a core reset.
 
 Pixel beats
 -----------
@@ -139,7 +139,9 @@ Error and decision
 
 The error of a mode is the sum over the 64 samples of ``|v - v'|``. In modes
 0, 1 and 3 the reconstruction has the sample's own sign, so the term is
-``|a - a'|``. The largest term is 63486, so a sum fits in 22 bits.
+``|a - a'|``, and both magnitude codes lie between 0 and 31743. In mode 2 the
+term is less than ``2^k[c]``, which is at most 1024. A term is therefore at
+most 31743, so a sum fits in 21 bits.
 
 The decision considers the modes whose bit is set in the applied mode mask
 (bit 3 is always set) and picks the one with the smallest error. On equal
@@ -152,18 +154,18 @@ Every word carries its mode in bits ``[1:0]``, and bits above a mode's last
 field are 0. A per-sample field of sample ``i`` sits at ``base + width * i``.
 Signed fields are two's complement.
 
-==== =========== ===== ==================================================
-Mode Bits        Width Field
-==== =========== ===== ==================================================
-0    [21:2]      5 x 4 ``E[c]`` at ``2 + 5c``
+==== =========== ====== ==================================================
+Mode Bits        Width  Field
+==== =========== ====== ==================================================
+0    [21:2]      5 x 4  ``E[c]`` at ``2 + 5c``
 0    [469:22]    7 x 64 ``{s, m}`` of sample ``i`` at ``22 + 7i``
-1    [21:2]      5 x 4 ``E[c]`` at ``2 + 5c``
+1    [21:2]      5 x 4  ``E[c]`` at ``2 + 5c``
 1    [53:22]     2 x 16 ``d`` of channel ``c`` and quad ``q`` at ``22 + 2(4c + q)``
 1    [501:54]    7 x 64 ``{s, m}`` of sample ``i`` at ``54 + 7i``
 2    [81:2]      20 x 4 ``{k[c], L[c]}`` at ``2 + 20c``, with ``L[c]`` in the low 16 bits (signed) and ``k[c]`` in the upper 4
 2    [465:82]    6 x 64 ``o`` of sample ``i`` at ``82 + 6i``
 3    [449:2]     7 x 64 ``{s, u}`` of sample ``i`` at ``2 + 7i``
-==== =========== ===== ==================================================
+==== =========== ====== ==================================================
 
 Within each ``{s, x}`` field the sign is the top bit.
 
@@ -172,7 +174,8 @@ Code-word beats
 
 Each word leaves as four beats, lowest bits first: beat ``k`` carries word
 bits ``[128k+127:128k]``, and ``out_last`` is high with beat 3. Words leave
-in block order. While ``out_valid`` is low, ``out_data`` and ``out_last``
+in block order, and with ``out_ready`` high a word's four beats leave in
+consecutive cycles. While ``out_valid`` is low, ``out_data`` and ``out_last``
 hold the value of the last beat sent (all zero after a core reset).
 
 Throughput and latency
@@ -197,8 +200,9 @@ rises just after edge ``R + 12 + C``, so the first beat can be taken at edge
 latency grows by the stall.
 
 ``pix_ready`` is high whenever the tile buffer has room for the next beat and
-the core is out of reset, and low otherwise. A set of the buffer takes new
-beats from the cycle after its tile's last block read.
+the core is out of reset, and low otherwise. A set whose tile's last block is
+read at edge ``R`` takes beats again from edge ``R``, and is written from the
+cycle after.
 
 Register map
 ------------
@@ -225,8 +229,9 @@ Register handshake
 The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
 stable, and holds them until ``cfg_ack`` rises. The block raises ``cfg_ack``
 when the access is done, with ``cfg_rdata`` valid for a read. The host then
-lowers ``cfg_req``, and the block lowers ``cfg_ack``. The host may raise
-``cfg_req`` again in the cycle after it sees ``cfg_ack`` low.
+lowers ``cfg_req``, and the block lowers ``cfg_ack`` at the first ``cfg_clk``
+edge at which ``cfg_req`` is low. The host may raise ``cfg_req`` again in the
+cycle after it sees ``cfg_ack`` low.
 
 A write, and a read of ``MODE_MASK`` or of an unlisted address, completes in
 the ``cfg_clk`` domain within 3 ``cfg_clk`` cycles. A read of a counter asks
@@ -243,10 +248,10 @@ The core keeps its own copy of the mask, the applied mask, and loads it from
 ``MODE_MASK`` at the first block read of each tile. A block is always coded
 with the mask that its tile's first read loaded, so a tile never sees a
 mixture of two masks. A write to ``MODE_MASK`` reaches the core as a whole
-word. It applies to every tile whose first block is read 8 or more ``clk``
-cycles after ``cfg_ack`` rises for the write, and to no tile whose first
-block is read before ``cfg_req`` rises. For a tile read in between, either
-mask may apply.
+word. It applies to every tile whose first block is read at the eighth or a
+later ``clk`` edge after ``cfg_ack`` rises for the write, and to no tile whose
+first block is read before ``cfg_req`` rises. For a tile read in between,
+either mask may apply.
 
 Resets
 ------
@@ -267,17 +272,18 @@ flight and every word not yet sent completely, and clears the counters. The prod
 receiver restart at a tile boundary and at a word boundary. ``MODE_MASK``
 keeps its value, and the port sends it to the core again when the core
 leaves reset, so the first tile after a core reset uses the mask that the
-register reads. A counter read that is waiting when ``rst_n`` falls
-completes within 10 ``cfg_clk`` cycles after ``rst_n`` rises and returns the
-count at that time. A
-counter read whose acknowledge is already on its way is not disturbed,
-because the snapshot register is not reset.
+register reads. A counter read that is waiting when ``rst_n`` falls, or is
+raised while it is low, completes within 10 ``cfg_clk`` cycles after ``rst_n``
+rises and returns the count at that time. A counter read whose acknowledge is
+already on its way is not disturbed, because the snapshot register is not
+reset.
 
 A register-port reset alone sets ``MODE_MASK`` to its reset value and ends
-any access. The host lowers ``cfg_req`` during the reset. The core keeps coding with its applied mask while ``cfg_rst_n``
-is low, and takes the reset value of ``MODE_MASK`` from the first tile read
-8 or more ``clk`` cycles after ``cfg_rst_n`` has been high for 4 ``cfg_clk``
-cycles.
+any access. The host lowers ``cfg_req`` during the reset. The core keeps
+coding with its applied mask while ``cfg_rst_n`` is low, and takes the reset
+value of ``MODE_MASK`` for every tile whose first block is read at the eighth
+or a later ``clk`` edge after the fourth ``cfg_clk`` edge at which
+``cfg_rst_n`` is high.
 
 Both resets together clear everything to the values above.
 
@@ -296,6 +302,12 @@ and end in any cycle. In the first cycle after a reset ends, a transfer
 offered on any port is simply not accepted until the port's ready or
 acknowledge says so.
 
+Outside a reset, ``cfg_clk`` may stop while no register access is under way,
+and ``clk`` while every tile taken has been sent. The block carries on when
+the clock runs again. After a core reset, ``cfg_clk`` must keep running until
+its sixth edge at which ``rst_n`` is high, because the port sends the mask to
+the core again by that edge.
+
 Where requests meet
 -------------------
 
@@ -304,10 +316,14 @@ Requests                                   Outcome
 ========================================== =============================================
 mask write and a tile's first block read   the tile uses the old or the new mask whole, as `Mode mask`_ says
 counter read and a block decided           the count read includes the block or not; order free
-read and write of one tile-buffer set      cannot meet: a set is written only from the cycle after its tile's last block read
+read and write of one tile-buffer set      cannot meet, as `Throughput and latency`_ says
 core reset and a pixel beat                the beat is dropped if ``rst_n`` is low at its edge
 core reset and a code-word beat            the beat counts as sent only if ``rst_n`` is high at its edge; the rest of the word is dropped
-register reset and a register access       the access is dropped; the host lowers ``cfg_req`` and restarts it after the reset
+register reset and a register access       the access is dropped; the host lowers ``cfg_req`` and restarts it after the reset.
+                                           A ``MODE_MASK`` write whose ``cfg_ack`` the host has not sampled high when
+                                           ``cfg_rst_n`` falls may be lost, and the core keeps the old or the new mask,
+                                           whole; one whose ``cfg_ack`` it has sampled applies as `Mode mask`_ says,
+                                           until the reset value replaces it as `Resets`_ says
 core reset and a counter read              the read waits for the core, or completes undisturbed, as `Resets`_ says
 ========================================== =============================================
 

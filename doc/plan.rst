@@ -261,13 +261,13 @@ clock stopped.
 
 The core reset passes one more register before it fans out, and that copy is
 ORed into the enable of every clock gate on ``clk``. The register-port reset
-is ORed into the gates on ``cfg_clk`` in the same way. Without this, a reset that
-arrives while the output queue is stalled would leave the beat counter and
-pointers behind closed gates. The output beat registers clear from the
-synchronizer's own output, so no beat moves while the pipelined copy is on its
-way. The minimum reset lengths, which cover the synchronizers, this reset
-pipeline and the gate latches, are given in the interface specification,
-section Resets.
+reaches the enables of the gates on ``cfg_clk`` through a two-flop
+synchronizer. Without this, a reset that arrives while the output queue is
+stalled would leave the beat counter and pointers behind closed gates. The
+output beat registers clear from the synchronizer's own output, so no beat
+moves while the pipelined copy is on its way. The minimum reset lengths, which
+cover the synchronizers, this reset pipeline and the gate latches, are given
+in the interface specification, section Resets.
 
 The mode mask lives in a ``cfg_clk`` register and crosses to the core as held
 data announced by a toggle. The core loads its own copy when the toggle
@@ -276,30 +276,37 @@ block read of each tile, so no tile sees two masks. The four-phase handshake
 keeps the register unchanged for at least two ``cfg_clk`` cycles (over ten
 ``clk`` cycles) after each write, longer than the toggle's path into the core.
 The mask is sent again when either domain leaves reset. For the core's reset,
-the port sees the release through its synchronizer and flips the toggle. That
-takes at most about four ``cfg_clk`` cycles and a few ``clk`` cycles (under 30
-``clk`` cycles), while the first tile after the reset cannot be read before
-258 cycles have passed.
+the port sees the release through its reset synchronizer and one more
+two-flop synchronizer, and flips the toggle at the fifth ``cfg_clk`` edge at
+which ``rst_n`` is high, or the sixth if the first comes too close to the
+release. With the crossing into the core that is under 40 ``clk`` cycles,
+while the first tile after the reset cannot be read before 258 cycles have
+passed.
 
 A register-port reset needs more care, because it clears the toggle flop and
 the mask bits at once, and skew in the reset tree can let the core see the
 cleared toggle as an announcement while only some mask bits are cleared. The
 core therefore ignores the toggle, and keeps its mask, while its copy of the
-register-port reset is asserted. The toggle passes a synchronizer and one
-more register, a stage more than that reset's path, so the reset is always
-seen first. The core's stored copy of the toggle follows the incoming one in
-every cycle, so it is realigned during the reset, and only the resend after
-the release loads a mask.
+register-port reset is asserted. That copy reaches the mask's load enable
+through one more two-flop synchronizer on ``clk``, because the reset asserts
+asynchronously, and an assertion inside the setup window of the mask flops
+could let some bits load and others hold. The toggle passes a synchronizer
+and one more register, a stage more than that reset's path, so the reset is
+always seen first. A write cut off by the reset is kept or lost whole, as the
+interface specification says (section Where requests meet). The core's
+stored copy of the toggle follows the incoming one in every cycle, so it is
+realigned during the reset, and only the resend after the release loads a
+mask.
 
 The block counters count on ``clk``, because at full load blocks complete
 faster than ``cfg_clk`` could count them. A counter read asks the core for a
 snapshot under a request/acknowledge handshake. The core copies the counter
 into a 32-bit snapshot register, and the acknowledge crosses back only after
 that. The snapshot register has no reset, and its gate's enable has no reset
-term, so it is loaded only for a request and never
-changes while the register port samples it. The minimum core reset also
-outlasts a capture that is under way. While the core is in reset a waiting
-read simply waits.
+term, so it is loaded only for a request and never changes while the register
+port samples it. The minimum core reset also outlasts a capture that is under
+way. While the core is in reset a counter read waits, and the interface
+specification bounds its completion after the reset (section Resets).
 
 Modes
 -----
@@ -478,16 +485,28 @@ Clock tree
 
 The clock enters at the southwest corner, about 375 um (Manhattan) from the
 clock pin of the farthest SRAM, whose pin sits at the north end of its west
-edge. A trunk runs east on M6 along the south edge to the channel, 68 um, and
-then north up the middle of the channel on M7 for about 256 um to a branch
-point at the height of the northern SRAMs. On the 16-lane outline these were
-400, 72 and 272 um. Trunk buffers are strong ones (``BUFx16f``, SLVT) from an
-explicit clock-buffer list, where SLVT is allowed. The flops stay LVT. The
-clock gates sit beside their registers at the ends of the branches, and the
-SRAM clock pins hang on the branches of the registers they serve (the write
-data and block registers) instead of a separate macro tree.
+edge. The clock runs about 68 um east along the south edge to the channel and
+then about 256 um north to the height of the northern SRAMs (400, 72 and
+272 um on the 16-lane outline). The tree builder places the root of the tree
+at the middle of the sinks, and the flow joins it to the pin by a trunk of
+``BUFx16f`` buffers: one beside the pin, a leg east along the south edge to
+the foot of the root's column, and a leg north up that column to the root,
+with a buffer at least every 110 um. From the root the tree builder's own
+levels carry the clock to the sinks. Trunk and tree buffers are strong SLVT
+ones (``BUFx16f``, ``BUFx12f``) from an explicit clock-buffer list, where SLVT
+is allowed. The flops stay LVT. The clock gates sit beside their registers at
+the ends of the branches, and the SRAM clock pins hang on the branches of the
+registers they serve (the write data and block registers) instead of a
+separate macro tree.
 
-The north leg decides the insertion delay. Left without repeaters, its wire
+The flow sets no layer for the trunk. Clock nets may route on M4 to M7, and
+the global router's resistance-aware layer assignment picks the layer of each
+leg, so the north leg is not held to M7. On the release 1.0 block the router
+put the east leg on M6 and the north leg on M5, and the insertion delay and
+skew met their limits (README, and run record Release 1.0 rebuild and
+sign-off, section Insertion delay on the two databases).
+
+The run north decides the insertion delay. Left without repeaters, its wire
 delay is R (C/2 + C_L), with C_L about 15 fF for the branch buffers and wire
 at its end. Resistance and capacitance per um are the platform's.
 
@@ -495,7 +514,7 @@ at its end. Resistance and capacitance per um are the platform's.
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - North leg, 256 um
+   * - North run, 256 um
      - ohm/um
      - fF/um
      - R, C
@@ -511,26 +530,25 @@ at its end. Resistance and capacitance per um are the platform's.
      - 3.20 kohm, 37.6 fF
      - 108 ps
 
-Such a leg would also reach the branch point with a slew of roughly twice its
-delay, far too slow for a clock, so the leg is repeated. The best spacing is
-one repeater in the middle on M7 and two on M5. With SLVT trunk and branch
-buffers and LVT gates and leaf buffers, the insertion delay at SS adds up as
-follows (cell delays from the Liberty tables). We worked this sum on the
-legs of the 16-lane outline (72 and 272 um) and keep it as an upper bound
-for the shorter legs at 8 lanes. It is an estimate until the clock tree is
-built.
+Such a run would also reach the branches with a slew of roughly twice its
+delay, far too slow for a clock, so it is repeated. The best spacing is one
+repeater in the middle on M7 and two on M5. With SLVT trunk and branch buffers
+and LVT gates and leaf buffers, the insertion delay at SS adds up as follows
+(cell delays from the Liberty tables). We worked this sum on the legs of the
+16-lane outline (72 and 272 um) and keep it as an upper bound for the shorter
+legs at 8 lanes. It is an estimate until the clock tree is built.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
    * - Stage
-     - M5 leg
-     - M7 leg
+     - on M5
+     - on M7
    * - root buffer and east leg on M6, 72 um
      - 28 ps
      - 28 ps
-   * - north leg with its buffers
+   * - north run with its buffers
      - 146 ps
      - 116 ps
    * - branch buffer and branch wire
@@ -549,10 +567,11 @@ built.
      - 318 ps
      - 287 ps
 
-On M7 the tree leaves at least 63 ps of the 350 ps limit for detours,
-congestion and the tree builder's own choices, twice what M5 would leave.
-Without repeaters an M5 leg of 272 um comes to about 417 ps, and the 16 um
-less at 8 lanes takes only about 18 ps of wire delay off that. The budget
+Since the flow sets no layer, the M5 column is the bound. It leaves 32 ps of
+the 350 ps limit for detours, congestion and the tree builder's own choices,
+and M7 would leave 63 ps. Without repeaters an M5 run of 272 um comes to
+about 417 ps, and the 16 um less at 8 lanes takes only about 18 ps of wire
+delay off that. The budget
 was planned for one buffer level below each clock gate, which is why the RTL
 splits wide registers into groups of about 128 flops, each behind its own
 gate; the tree builder puts two to four levels there, and the insertion
