@@ -136,6 +136,14 @@ fails = "bench:run/test=resets"
 patch = "tests/faults/r17_snapshot_reset.patch"
 fails = "bench:run/test=resets"
 
+# The load enable of the core's mask is a net of the RTL alone, and sign-off's
+# bench may not reach inside the design, so the bench is built here on the RTL
+# with its probe of that enable and runs the sweep of +test=mask_reset.
+[[fault]]
+patch = "tests/faults/r23_mask_load_under_config_reset.patch"
+command = '''mkdir -p build/mask_probe && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -j 2 --top-module fbc_tb --Mdir build/mask_probe -o bench -DFBC_TB_MASK_PROBE sim/asap7_cells.sv sim/fakeram7_64x256.sv $(python3 -c 'import json; print(*json.load(open("design.json"))["files"])') tb/fbc_tb.sv > build/mask_probe/build.log && build/mask_probe/bench +test=mask_reset | tee build/mask_probe/run.log && grep -qx "BENCH PASS" build/mask_probe/run.log'''
+says = "between clk edges"
+
 # The clock tree is rebuilt from the placed database with the patched flow,
 # and the project's clock-tree check judges it at SS against 350 ps and 80 ps.
 [[fault]]

@@ -781,6 +781,25 @@ module fbc_tb;
     cfg_wait();
   endtask
 
+`ifdef FBC_TB_MASK_PROBE
+  // Load enable of the core's mask, which may change only at clk edges. The net exists only in the RTL,
+  // and sign-off's bench, which also runs on flattened mutants and on netlists, may not reach inside the
+  // design. So only the project's own RTL build for the fault r23_mask_load_under_config_reset defines
+  // FBC_TB_MASK_PROBE, and runs +test=mask_reset with it.
+  real clk_rise_ns = -1.0;
+  int mask_load_changes = 0;
+
+  always @(posedge clk) clk_rise_ns = $realtime;
+
+  always @(dut.mask_receiver.announce) begin
+    if (checks_on) begin
+      mask_load_changes++;
+      mask_load_on_edge: assert ($realtime == clk_rise_ns)
+        else fail($sformatf("load enable of the core's mask changed to %b at %0.3f ns, between clk edges", dut.mask_receiver.announce, $realtime));
+    end
+  end
+`endif
+
   // Protocol assertions
   property stable_until_taken(logic valid, logic ready, logic [255:0] data);
     @(posedge clk) disable iff (!rst_n || !checks_on) valid && !ready |=> valid && $stable(data);
@@ -1327,6 +1346,73 @@ module fbc_tb;
     if (reads_in_core_reset == 0) fail("no counter read was acknowledged during a core reset");
   endtask
 
+  // Register-port reset swept across the announcement of a mask write. Each write changes every mask bit,
+  // and cfg_rst_n falls at one of twelve points in a clk cycle, over the eight cycles after cfg_ack rises.
+  // Tiles first read while cfg_rst_n is low must use the old or the new mask, whole.
+  localparam int SWEEP_POINTS = 12;
+  localparam int SWEEP_CYCLES = 8;
+
+  task automatic test_mask_reset();
+    int count = SWEEP_POINTS * SWEEP_CYCLES;
+    longint fall_edges[] = new[count];
+    longint rise_edges[] = new[count];
+    logic [3:0] old_masks[] = new[count];
+    logic [3:0] new_masks[] = new[count];
+    int old_kept = 0;
+    int new_taken = 0;
+    int either = 0;
+    logic [31:0] value;
+    keep_traffic(FULL, HIGH);
+    wait_tiles_completed(tiles_completed + 1, 300 * BLOCK_CYCLES);
+    for (int k = 0; k < count; k++) begin
+      old_masks[k] = 4'h8 | 4'(rnd_range(0, 7));
+      new_masks[k] = old_masks[k] ^ 4'h7;
+      cfg_write(4'd0, {28'b0, old_masks[k]});
+      wait_clk(10);
+      fork
+        cfg_write(4'd0, {28'b0, new_masks[k]});
+        begin
+          @(posedge cfg_ack);
+          @(posedge clk);
+          #((k + 0.5) * period_ns / SWEEP_POINTS);
+          cfg_rst_n = 1'b0;
+          fall_edges[k] = cyc;
+        end
+      join
+      hold_cfg_reset();
+      while (cyc - fall_edges[k] < 64 * BLOCK_CYCLES + 40) @(cfg_edge);
+      release_cfg_reset();
+      rise_edges[k] = cyc;
+      cfg_read(4'd0, value);
+    end
+    feed_on = 1'b0;
+    wait_drain(2000 * BLOCK_CYCLES);
+
+    for (int k = 0; k < count; k++) begin
+      logic [7:0] allowed = '0;
+      int checked = 0;
+      allowed[old_masks[k][2:0]] = 1'b1;
+      allowed[new_masks[k][2:0]] = 1'b1;
+      foreach (tiles[t])
+        if (tiles[t].epoch == epoch && predicted(t) && tiles[t].read_low > fall_edges[k] && tiles[t].read_low < rise_edges[k]) begin
+          checked++;
+          if (tiles[t].alive == 0 || (tiles[t].alive & ~allowed) != 0)
+            fail($sformatf("tile %0d, first read at edge %0d while cfg_rst_n was low (edges %0d to %0d): possible masks%s, expected %h or %h",
+                           t, tiles[t].read_low, fall_edges[k] + 1, rise_edges[k], mask_list(tiles[t].alive), old_masks[k], new_masks[k]));
+          else if (tiles[t].alive == (allowed & ~(8'h1 << new_masks[k][2:0]))) old_kept++;
+          else if (tiles[t].alive == (allowed & ~(8'h1 << old_masks[k][2:0]))) new_taken++;
+          else either++;
+        end
+      if (checked == 0) fail($sformatf("sweep point %0d: no tile had its first read predicted while cfg_rst_n was low", k));
+    end
+    $display("%0d tiles read during register-port resets kept the old mask, %0d took the new one, %0d fit both", old_kept, new_taken, either);
+    if (old_kept == 0 || new_taken == 0) fail("the sweep did not straddle the load of the new mask");
+`ifdef FBC_TB_MASK_PROBE
+    $display("%0d changes of the mask's load enable, each at a clk edge", mask_load_changes);
+    if (mask_load_changes == 0) fail("the probe saw no change of the mask's load enable");
+`endif
+  endtask
+
   task automatic test_case_masks(int passes);
     logic [3:0] masks[] = '{4'hF, 4'h8, 4'h9, 4'hA, 4'hC, 4'hB, 4'hD, 4'hE};
     logic [3:0] schedule[];
@@ -1380,7 +1466,7 @@ module fbc_tb;
       default: load_case("workload");
     endcase
     case (test_name)
-      "resets", "registers": watchdog_us = 400;
+      "resets", "registers", "mask_reset": watchdog_us = 400;
       default: ;
     endcase
     $display("test %s, seed %0d, clk %0.4f ns, cfg_clk %0.3f ns at %0.3f ns", test_name, seed, period_ns, cfg_period_ns, cfg_phase_ns);
@@ -1420,6 +1506,7 @@ module fbc_tb;
       "backpressure": test_backpressure();
       "registers": test_registers();
       "resets": test_resets();
+      "mask_reset": test_mask_reset();
       "edges": test_edges();
       "alternating": test_alternating();
       "distinct": test_case_masks(5);
