@@ -6,7 +6,8 @@ operation, limits and errors, and the budgets. Each fault below was shown with
 a concrete case worked through the plan. The last two rows came from a second
 reading of the reset cases. Rows R18 to R22 came from reading the
 plan of release 1.1 against the record of release 1.0; they concern the
-layout flow, not the design. Every row's fix is in the design except R18's,
+layout flow, not the design. Row R23 came from working a register-port
+reset through the cycle in which a mask write is announced. Every row's fix is in the design except R18's,
 which was tried and stays open, and none eases a requirement. A ``+test=`` entry names a run of the top-level testbench. A
 fault is a patch in sign-off's faults check that takes the row's fix out
 again, and the run or check beside it must then fail.
@@ -222,3 +223,19 @@ row gives it at 8 lanes, with the 16-lane case in which it was found.
      - ``out_ready`` repaired with 20 ps to spare; the ECO repairs every
        path to 12 ps; the worst class is named.
      - ``make report-margins``; sign-off timing
+   * - R23
+     - A register-port reset that falls a few tens of picoseconds before
+       the ``clk`` edge at which the core loads an announced mask reaches
+       the load enable at once, through the reset synchronizer's
+       asynchronous set, inside the mask flops' setup window. Each bit loads
+       or holds on its own, and the core codes every tile of the reset with
+       a mask that was never written.
+     - serious
+     - Every register that a reset leaves in place loads only through
+       signals that change at clock edges: the register-port reset reaches
+       the core's mask enable, and each reset reaches the register port's
+       toggle, resend flag and clock gates, through a two-flop synchronizer
+       of its own. The toggle's path stays a stage longer.
+     - ``+test=mask_reset`` built with the bench's probe of the load enable
+       (``FBC_TB_MASK_PROBE``), which asserts that it changes only at
+       ``clk`` edges; fault ``r23_mask_load_under_config_reset``
