@@ -46,6 +46,81 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Hold by threshold voltage
+# A buffer or inverter on a path short of hold goes from LVT or SLVT to RVT,
+# which is slower by about a sixth at FF. The three flavors share every pin
+# and outline, so the wires stay as they are, and an ECO whose repair is all
+# such swaps needs no routing. A swap stands only where the cell's own paths
+# keep the setup floor and the path's hold improves: a slower edge can raise
+# the capturing flop's hold time by more than the delay it adds. The
+# parasitics must be the extracted ones: the resizer drops its estimate on
+# the nets of a swapped cell.
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} base
+  return $base
+}
+
+proc hold_path_cells {path_end} {
+  set cells {}
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      break
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [$master getName]]
+        && [regexp {_ASAP7_75t_(L|SL)$} [$master getName]]} {
+      lappend cells [list $inst $pin]
+    }
+    if {[$master isSequential]} {
+      break
+    }
+  }
+  return $cells
+}
+
+proc swap_for_hold {margin setup_floor} {
+  set swaps 0
+  for {set round 0} {$round < 8} {incr round} {
+    set path_ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $margin]
+    set targets [lmap path_end $path_ends {
+      list [$path_end pin] [hold_path_cells $path_end]
+    }]
+    set progress 0
+    foreach target $targets {
+      lassign $target endpoint cells
+      foreach cell $cells {
+        if {[get_property $endpoint slack_min] >= $margin} {
+          break
+        }
+        lassign $cell inst pin
+        set master [$inst getMaster]
+        if {![regexp {_ASAP7_75t_(L|SL)$} [$master getName]]} {
+          continue
+        }
+        set slower [[ord::get_db] findMaster [footprint [$master getName]]_ASAP7_75t_R]
+        if {$slower eq "NULL"} {
+          continue
+        }
+        set before [get_property $endpoint slack_min]
+        $inst swapMaster $slower
+        if {[get_property $pin slack_max] < $setup_floor || [get_property $endpoint slack_min] <= $before} {
+          $inst swapMaster $master
+        } else {
+          incr swaps
+          set progress 1
+        }
+      }
+    }
+    if {!$progress} {
+      break
+    }
+  }
+  puts "eco: $swaps cells swapped to RVT for hold"
+}
+
 remove_fillers
 global_route -start_incremental
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL}
@@ -55,23 +130,32 @@ puts "eco: [place_port_buffers $block] port buffers"
 
 # Repair
 # As in the routing stage, with the extracted wires standing in for the
-# estimate until the changed nets are routed again. Extracted wires slow the
-# edges on a few long nets past the Liberty limit, hence the margins. Setup
+# estimate until the changed nets are routed again. Extracted wires slowed
+# the edges of nine long nets past the Liberty limit on an earlier block;
+# global route now keeps 20% of slew and capacitance to spare, and this
+# repair keeps 5% on an extraction that agrees with sign-off's. Setup
 # is repaired first, with the out_ready paths' 20 ps, and hold last, so that
 # no later move takes back a hold repair. This extraction read hold
 # within 0.2 ps of sign-off's on the second block, so hold keeps a small
-# margin: at 5 ps it took 1,493 buffers on the third. Setup keeps 12 ps, so
-# that no path ends below the worst setup slack of the previous release
-# (+11.0 ps).
+# margin: at 5 ps it took 1,493 buffers on the third. Swaps aim at 2 ps and
+# buffers mend only what stays under 1 ps. Setup keeps 12 ps, so that no
+# path ends below the worst setup slack of the previous release (+11.0 ps).
+# Setup and hold are repaired first by threshold voltage alone, which keeps
+# every wire, and only then by sizing and buffers.
 guard_out_ready
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 5 -cap_margin 5
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF*_SL DFF*_SL DLL*_SL DHL*_SL ICG*_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+repair_timing -setup -setup_margin 12 -sequence vt_swap
+set_dont_use *_ASAP7_75t_SL
 repair_timing -setup -setup_margin 12
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF*_SL DFF*_SL DLL*_SL DHL*_SL ICG*_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 repair_timing -setup -setup_margin 12
 set_dont_use *_ASAP7_75t_SL
 free_scan_enable
-repair_timing -hold -hold_margin 2
+swap_for_hold 2 12
+repair_timing -hold -hold_margin 1
 report_worst_slack -min -digits 1
 hold_scan_enable
 release_out_ready
@@ -79,12 +163,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 hold_buffer_count eco
 
-# Only new and resized cells are legalized; the others are locked meanwhile,
-# so that the routed neighborhood stays as it was.
+# Only new and resized cells are legalized; the others, and those swapped
+# to another threshold voltage, are locked meanwhile, so that the routed
+# neighborhood stays as it was.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+  if {[dict exists $masters_before $name]
+      && [footprint [dict get $masters_before $name]] eq [footprint [[$inst getMaster] getName]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -104,7 +190,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $places_before $name] ||
       [dict get $places_before $name] ne [list {*}[$inst getLocation] [$inst getOrient]] ||
-      [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      [footprint [dict get $masters_before $name]] ne [footprint [[$inst getMaster] getName]]} {
     dict set moved $name 1
   }
 }

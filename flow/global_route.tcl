@@ -23,11 +23,10 @@ report_worst_slack -min -digits 1
 # Repair on global-route parasitics
 # As after the tree: setup on LVT, then SLVT outside flops, latches and gates,
 # and hold at SS and FF in two passes with scan_en left free for the chain
-# paths. Slew, capacitance and hold keep the margins by which the extracted
-# routed block fell short of this estimate on release 1.1's second block
-# (nine nets over the slew limit, hold 13.6 ps), so that the ECO after
-# detailed routing has nothing to repair: each ECO route runs whole-block
-# passes of 25 minutes or more.
+# paths. Slew and capacitance keep 20% to spare: nine nets of an earlier
+# routed block broke the slew limit once extracted, and each ECO route runs
+# whole-block passes of 25 minutes or more. A hold margin of 25 ps instead
+# of 5 would have taken 16,045 endpoints into repair on this block.
 global_route -start_incremental
 guard_out_ready
 repair_design -slew_margin 20 -cap_margin 20
@@ -45,8 +44,8 @@ set_dont_use *_ASAP7_75t_SL
 set chain_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk] -min -20 $chain_inputs
 free_scan_enable
-repair_timing -hold -hold_margin 25
-repair_timing -hold -hold_margin 25
+repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5
 hold_scan_enable
 release_out_ready
 set_input_delay {*}[at_mean_arrival clk] -min 0 $chain_inputs
@@ -62,7 +61,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 guard_out_ready
 free_scan_enable
-repair_timing -hold -hold_margin 25
+repair_timing -hold -hold_margin 5
 hold_scan_enable
 release_out_ready
 detailed_placement

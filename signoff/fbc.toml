@@ -44,7 +44,7 @@ reason = "scan flops and chains are inserted after placement; the RTL ties scan_
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each asserted at once and released through a two-flop synchronizer in each clock domain"
+reason = "asynchronous reset pins, each released through a two-flop synchronizer in each clock domain; the assertion reaches only registers that the reset sets or clears, outputs that it forces low, and the first stage of a further synchronizer ahead of every register that the reset leaves in place"
 
 [[crossing]]
 scheme = "synchroniser"
