@@ -42,9 +42,10 @@ Port           Dir  Width Function
 
 A transfer on either stream takes place at a rising edge of ``clk`` at which
 both valid and ready are high. ``pix_ready``, ``out_valid``, ``out_data`` and
-``out_last`` come straight from registers. ``out_ready`` selects what the
-output registers load at the next edge, so a beat that is not taken stays on
-the port, unchanged, until it is taken. ``out_valid`` never falls without a
+``out_last`` come from registers, ``pix_ready`` and ``out_valid`` through a
+gate that the core reset forces low (`Resets`_). ``out_ready`` selects what
+the output registers load at the next edge, so a beat that is not taken
+stays on the port, unchanged, until it is taken. ``out_valid`` never falls without a
 transfer, except at a core reset.
 
 Pixel beats

@@ -130,10 +130,13 @@ puts "eco: [place_port_buffers $block] port buffers"
 
 # Repair
 # As in the routing stage, with the extracted wires standing in for the
-# estimate until the changed nets are routed again. Extracted wires slowed
-# the edges of nine long nets past the Liberty limit on an earlier block;
-# global route now keeps 20% of slew and capacitance to spare, and this
-# repair keeps 5% on an extraction that agrees with sign-off's. Setup
+# estimate until the changed nets are routed again. The ECO of an earlier
+# block buffered nine nets for slew; global route now keeps 20% of slew and
+# capacitance to spare, and this repair keeps 5% on an extraction that
+# agrees with sign-off's. It runs only where timing on the extracted wires
+# finds a pin within 5% of its limit: the resizer judges nets by its own
+# estimate, which it does not have here (EST-0027), and on a trial it
+# buffered a net while the worst pin stood 19% under the slew limit. Setup
 # is repaired first, with the out_ready paths' 20 ps, and hold last, so that
 # no later move takes back a hold repair. This extraction read hold
 # within 0.2 ps of sign-off's on the second block, so hold keeps a small
@@ -143,7 +146,12 @@ puts "eco: [place_port_buffers $block] port buffers"
 # Setup and hold are repaired first by threshold voltage alone, which keeps
 # every wire, and only then by sizing and buffers.
 guard_out_ready
-repair_design -slew_margin 5 -cap_margin 5
+set slew_spare [sta::max_slew_check_slack_limit]
+set capacitance_spare [sta::max_capacitance_check_slack_limit]
+puts "eco: slew and capacitance [format %.0f%% [expr {100 * $slew_spare}]] and [format %.0f%% [expr {100 * $capacitance_spare}]] under their limits"
+if {$slew_spare < 0.05 || $capacitance_spare < 0.05} {
+  repair_design -slew_margin 5 -cap_margin 5
+}
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF*_SL DFF*_SL DLL*_SL DHL*_SL ICG*_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 repair_timing -setup -setup_margin 12 -sequence vt_swap
