@@ -1,7 +1,11 @@
 Release 1.1 build and sign-off
 ==============================
 
-Release 1.1 is release 1.0's RTL (frozen at commit 31429ec), bench and
+This is the record of the first build of release 1.1's layout flow, from
+release 1.0's RTL. The RTL has changed since (design review R23), and the
+block of the new RTL has its own record, Route a058b8f.
+
+Release 1.1 was first release 1.0's RTL (frozen at commit 31429ec), bench and
 outline with a new layout flow: scan chains stitched by clock branch, the
 ``out_ready`` paths repaired with 20 ps of setup to spare and no hold buffer
 on the port's own tree, hold repaired after setup in the ECO, parasitics
@@ -88,15 +92,17 @@ now prints the count from the database.
 
 Placed cells by kind (``scripts/cell_kinds.py``):
 
-============== =============== ============== ============== ==============
-Kind           1.0 clock tree  1.1 clock tree 1.1 global rt  1.1 final
-============== =============== ============== ============== ==============
-logic          46,193          46,195         46,225         FINAL_LOGIC
-clock tree     2,130           2,132          2,132          FINAL_CLOCK
-port buffers   295             293            293            FINAL_PORT
-hold buffers   8,688           1,762          1,873          FINAL_HOLD
-all            57,306          50,382         50,523         FINAL_ALL
-============== =============== ============== ============== ==============
+============== =============== ============== ==============
+Kind           1.0 clock tree  1.1 clock tree 1.1 global rt
+============== =============== ============== ==============
+logic          46,193          46,195         46,225
+clock tree     2,130           2,132          2,132
+port buffers   295             293            293
+hold buffers   8,688           1,762          1,873
+all            57,306          50,382         50,523
+============== =============== ============== ==============
+
+This build has no final block.
 
 Release 1.0's final block held 58,604 placed cells, 9,938 of them hold
 buffers (its record).

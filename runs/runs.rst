@@ -9,7 +9,8 @@ flow's extraction before its timing ECO; the row of commit bd5dd86 is that
 block after the ECO, signed off at commit 554e664; the release row is
 that block rebuilt from an empty build folder and signed off with the
 release bars. The routed row of commit 11de528 is the flow's extraction
-before the ECO of release 1.1. DRC counts the router's markers. Area is standard
+before the ECO of release 1.1. The rows of commit a058b8f are the first
+block of the RTL with R23's fix. DRC counts the router's markers. Area is standard
 cells and SRAMs.
 
 ======== ========== ========== ======== ======== ========= ===== =========== ===========================
@@ -40,4 +41,7 @@ ca4a500  release    +11.0      0        +0.6     0         0     21,778      rel
 11de528  clock tree +11.1      0        -1.1     --        --    --          release-1.1.rst
 11de528  global rt  +6.1       0        +5.0     0         --    --          release-1.1.rst
 11de528  routed     +31.5      0        -3.1     0         0     --          release-1.1.rst
+a058b8f  placement  -1.2       -1.2     not run  not run   --    20,654      route-a058b8f.rst
+a058b8f  clock tree +13.8      0        +2.5     --        --    --          route-a058b8f.rst
+a058b8f  global rt  +9.9       0        +5.0     0         --    --          route-a058b8f.rst
 ======== ========== ========== ======== ======== ========= ===== =========== ===========================
