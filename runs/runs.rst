@@ -44,4 +44,5 @@ ca4a500  release    +11.0      0        +0.6     0         0     21,778      rel
 a058b8f  placement  -1.2       -1.2     not run  not run   --    20,654      route-a058b8f.rst
 a058b8f  clock tree +13.8      0        +2.5     --        --    --          route-a058b8f.rst
 a058b8f  global rt  +9.9       0        +5.0     0         --    --          route-a058b8f.rst
+a058b8f  routed     --         --       --       --        0     --          route-a058b8f.rst
 ======== ========== ========== ======== ======== ========= ===== =========== ===========================
