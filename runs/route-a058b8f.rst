@@ -137,11 +137,19 @@ to 2.5 times as long.
 Open and next
 -------------
 
-- The routed database was written 4 h 34 min into the stage, about 20
-  minutes before the work had to land. The ECO was started on it and had not
-  ended at landing, so there is no final block and no sign-off of the new
-  RTL. If build/ keeps the routed database, the next build starts at the ECO.
-  On a machine as slow as this one the route alone takes most of a session.
+- The ECO ran on the routed block as far as its repair and was then
+  stopped, since its route could not end before the work had to land. On
+  the extraction (49 s) it found setup +39.3 ps and hold -0.7 ps in
+  ``func``, and the worst slew 2% under its limit. Setup needed nothing; 15
+  swaps to RVT closed hold (worst +1.8 ps with ``scan_en`` free), so hold
+  needs no buffer. But the slew repair, which runs where a pin comes within
+  5% of its limit, put 3 buffers on 3 nets, and those cells make the ECO
+  route their nets and the nets of the cells beside them again, a whole-block
+  route of hours on this machine. Without that margin, or with the three
+  nets' drivers sized at global route, the ECO would keep every wire.
+- There is no final block and no sign-off of the new RTL. If build/ keeps
+  the routed database, the next build starts at the ECO. On a machine as
+  slow as this one the route alone takes most of a session.
 - The ECO by threshold voltage has run only on the global-route database.
   On the routed block it should place no cell where swaps meet the
   targets; where they do not, the ECO falls back to buffers and a route of

@@ -8,7 +8,7 @@ The routed block of release 1.0 (runs/release-1.0.rst): the SRAM columns sit on 
 
 ## Status: release 1.0; release 1.1 in progress
 
-Release 1.1 changes the RTL once and the layout flow. The RTL change (commit da00513, design review R23) puts a synchronizer between each reset and the registers that it leaves in place: a register-port reset that fell inside the setup window of the core's mask flops could load some bits of an announced mask and not others. The bench gains `+test=mask_reset`, which sweeps a register-port reset across a mask write's announcement; built with a probe that asserts that the mask's load enable changes only at `clk` edges, it is the check of a thirteenth fault in sign-off's faults check, since the bench's run list in design.json already holds the twelve runs that sign-off allows. The flow changes are scan chains stitched by clock branch, the `out_ready` paths repaired with 20 ps of setup to spare, parasitics read before and after the constraints, and an ECO that repairs by threshold voltage before it places a cell, so that a repair of swaps alone keeps every wire (runs/release-1.1.rst for the flow's first build, runs/route-a058b8f.rst for this one). The block with the new RTL was built at commit a058b8f through global route: no overflow, setup +9.9 ps and hold +5.0 ps in the flow's own timing, 1,864 hold buffers. Its detailed route ended clean after 4 h 34 min, on a machine that ran every stage about twice as slowly as the one of the first build; the ECO on it had not ended when this README was written. There is no final block of the new RTL, so nothing of release 1.1 is signed off, and the figures below are release 1.0's, from the RTL before R23's fix.
+Release 1.1 changes the RTL once and the layout flow. The RTL change (commit da00513, design review R23) puts a synchronizer between each reset and the registers that it leaves in place: a register-port reset that fell inside the setup window of the core's mask flops could load some bits of an announced mask and not others. The bench gains `+test=mask_reset`, which sweeps a register-port reset across a mask write's announcement; built with a probe that asserts that the mask's load enable changes only at `clk` edges, it is the check of a thirteenth fault in sign-off's faults check, since the bench's run list in design.json already holds the twelve runs that sign-off allows. The flow changes are scan chains stitched by clock branch, the `out_ready` paths repaired with 20 ps of setup to spare, parasitics read before and after the constraints, and an ECO that repairs by threshold voltage before it places a cell, so that a repair of swaps alone keeps every wire (runs/release-1.1.rst for the flow's first build, runs/route-a058b8f.rst for this one). The block with the new RTL was built at commit a058b8f through global route: no overflow, setup +9.9 ps and hold +5.0 ps in the flow's own timing, 1,864 hold buffers. Its detailed route ended clean after 4 h 34 min, on a machine that ran every stage about twice as slowly as the one of the first build; the ECO on it closed hold by 15 swaps to RVT with no buffer, but put 3 slew buffers on nets within 5% of their limit, which calls for a route of hours, and it was stopped there. There is no final block of the new RTL, so nothing of release 1.1 is signed off, and the figures below are release 1.0's, from the RTL before R23's fix.
 
 Release 1.0 is signed off. In a fresh clone whose build folder started empty, `make signoff` built the block, and `signoff run signoff/fbc.toml --release` ended in SIGNOFF PASS on it at commit ca4a500, in `func` and `shift` at SS, TT and FF, comparing its figures with runs/signoff.csv, which the `--record` run on the same block (commit f6965d1, also SIGNOFF PASS) wrote; a plain `make signoff` at commit 0f141ca on the same build passes sign-off too. The figures below come from those runs and the project's checks on the same block (runs/release-1.0.rst); doc/release_notes.rst lists what the release contains. The rebuild reproduced every stage database of the fourth routed block (runs/route-a1098c2.rst) byte for byte.
 
