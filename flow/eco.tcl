@@ -80,7 +80,57 @@ proc hold_path_cells {path_end} {
   return $cells
 }
 
-proc swap_for_hold {margin setup_floor} {
+# Slew by threshold voltage
+# A net within the margin of the slew limit gets a faster driver (RVT to LVT,
+# LVT to SLVT) of the same outline, which keeps its wires. The timer names
+# only the worst pin, so the worst net is taken one at a time.
+proc worst_slew_pin {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew
+  set report [sta::redirect_string_end]
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\((MET|VIOLATED)\)} $line -> name]} {
+      return $name
+    }
+  }
+  error "eco: no pin in the slew report"
+}
+
+proc swap_for_slew {margin} {
+  set faster {R L L SL}
+  set swaps 0
+  while {[set spare [sta::max_slew_check_slack_limit]] < $margin} {
+    set name [worst_slew_pin]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      break
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![regexp {_ASAP7_75t_(L|R)$} [$master getName] -> flavor]} {
+      break
+    }
+    set stronger [[ord::get_db] findMaster [footprint [$master getName]]_ASAP7_75t_[dict get $faster $flavor]]
+    if {$stronger eq "NULL"} {
+      break
+    }
+    $inst swapMaster $stronger
+    if {[sta::max_slew_check_slack_limit] <= $spare} {
+      $inst swapMaster $master
+      break
+    }
+    puts "eco: [$inst getName] [$master getName] to [$stronger getName] for the slew at $name"
+    incr swaps
+  }
+  puts "eco: $swaps drivers swapped to a faster flavor for slew"
+}
+
+proc swap_for_hold {margin setup_floor slew_floor} {
   set swaps 0
   for {set round 0} {$round < 8} {incr round} {
     set path_ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
@@ -105,8 +155,10 @@ proc swap_for_hold {margin setup_floor} {
           continue
         }
         set before [get_property $endpoint slack_min]
+        set slew_before [sta::max_slew_check_slack_limit]
         $inst swapMaster $slower
-        if {[get_property $pin slack_max] < $setup_floor || [get_property $endpoint slack_min] <= $before} {
+        if {[get_property $pin slack_max] < $setup_floor || [get_property $endpoint slack_min] <= $before
+            || [sta::max_slew_check_slack_limit] < min($slew_floor, $slew_before)} {
           $inst swapMaster $master
         } else {
           incr swaps
@@ -130,39 +182,48 @@ puts "eco: [place_port_buffers $block] port buffers"
 
 # Repair
 # As in the routing stage, with the extracted wires standing in for the
-# estimate until the changed nets are routed again. The ECO of an earlier
+# estimate until the changed nets are routed again. Setup keeps 12 ps, so
+# that no path ends below the worst setup slack of the previous release
+# (+11.0 ps), and the out_ready paths 20 ps more. Hold keeps a small margin,
+# since this extraction read hold within 0.2 ps of sign-off's on the second
+# block: at 5 ps it took 1,493 buffers on the third. The ECO of an earlier
 # block buffered nine nets for slew; global route now keeps 20% of slew and
-# capacitance to spare, and this repair keeps 5% on an extraction that
-# agrees with sign-off's. It runs only where timing on the extracted wires
-# finds a pin within 5% of its limit: the resizer judges nets by its own
-# estimate, which it does not have here (EST-0027), and on a trial it
-# buffered a net while the worst pin stood 19% under the slew limit. Setup
-# is repaired first, with the out_ready paths' 20 ps, and hold last, so that
-# no later move takes back a hold repair. This extraction read hold
-# within 0.2 ps of sign-off's on the second block, so hold keeps a small
-# margin: at 5 ps it took 1,493 buffers on the third. Swaps aim at 2 ps and
-# buffers mend only what stays under 1 ps. Setup keeps 12 ps, so that no
-# path ends below the worst setup slack of the previous release (+11.0 ps).
-# Setup and hold are repaired first by threshold voltage alone, which keeps
-# every wire, and only then by sizing and buffers.
+# capacitance to spare, and this repair keeps 5% on an extraction that uses
+# the kit's one set of rules, as sign-off's does.
 guard_out_ready
-set slew_spare [sta::max_slew_check_slack_limit]
-set capacitance_spare [sta::max_capacitance_check_slack_limit]
-puts "eco: slew and capacitance [format %.0f%% [expr {100 * $slew_spare}]] and [format %.0f%% [expr {100 * $capacitance_spare}]] under their limits"
-if {$slew_spare < 0.05 || $capacitance_spare < 0.05} {
-  repair_design -slew_margin 5 -cap_margin 5
-}
+
+# First by threshold voltage alone, which keeps every wire. The incremental
+# global route is paused meanwhile: it would take the swapped cells' nets for
+# changed ones and remove their wires.
+global_route -end_incremental
+swap_for_slew 0.05
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF*_SL DFF*_SL DLL*_SL DHL*_SL ICG*_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 repair_timing -setup -setup_margin 12 -sequence vt_swap
 set_dont_use *_ASAP7_75t_SL
+free_scan_enable
+swap_for_hold 2 12 0.05
+hold_scan_enable
+global_route -start_incremental
+
+# Then by sizing and buffers, setup before hold, so that no later move takes
+# back a hold repair. Buffers for slew follow only where a pin stays within
+# 2% of its limit, since each one costs an ECO route of hours. The resizer
+# judges nets by its own estimate, which it does not have here (EST-0027):
+# on a trial it buffered a net while the worst pin stood 19% under the slew
+# limit. Hold buffers mend only what stays under 1 ps.
+set slew_spare [sta::max_slew_check_slack_limit]
+set capacitance_spare [sta::max_capacitance_check_slack_limit]
+puts "eco: slew and capacitance [format %.0f%% [expr {100 * $slew_spare}]] and [format %.0f%% [expr {100 * $capacitance_spare}]] under their limits"
+if {$slew_spare < 0.02 || $capacitance_spare < 0.02} {
+  repair_design -slew_margin 5 -cap_margin 5
+}
 repair_timing -setup -setup_margin 12
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF*_SL DFF*_SL DLL*_SL DHL*_SL ICG*_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 repair_timing -setup -setup_margin 12
 set_dont_use *_ASAP7_75t_SL
 free_scan_enable
-swap_for_hold 2 12
 repair_timing -hold -hold_margin 1
 report_worst_slack -min -digits 1
 hold_scan_enable
@@ -351,7 +412,7 @@ while {$rerouted > 0} {
     }
   }
 }
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
   error "eco: nets left unrouted"
 }
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
