@@ -329,8 +329,11 @@ Modes
      - both held inactive by the tester
 
 Scan flops replace every flop except those of the reset synchronizers. They
-are stitched by location after placement into 16 chains, balanced within a
-few flops (11,889 scan flops at 8 lanes, about 743 a chain). The clock gates
+are stitched by clock branch after placement: domain by domain, the flops of
+each clock gate in a serpentine of 20-row bands and the branches one after
+another, so that a chain leaves a branch only where the branch ends. The one
+order is cut into 16 chains balanced within a flop (11,986 scan flops at 8
+lanes, 749 or 750 a chain). The clock gates
 take ``scan_en`` on their test enable, so every gated flop shifts. A chain that
 passes from one clock domain to the other does so through a lockup latch
 (``DLLx1``), and no chain ends on the first stage of a synchronizer.
@@ -612,22 +615,28 @@ its database and reruns only when the content of its inputs changes.
      - global placement, scan stitching, a buffer beside each port that
        meets logic or a flop, slew and setup repair, legalization
    * - groute
-     - global route with resistance-aware layer assignment, then slew,
-       setup and hold repair on its parasitics at SS and FF, with
-       ``scan_en`` left free so that the chains get their hold buffers;
-       the chain inputs ``scan_in`` get 20 ps more hold margin, since
-       their first flops see the whole skew to the reference register;
-       hold is repaired once more after legalization
+     - global route with resistance-aware layer assignment, then slew and
+       capacitance repair with 20% margin, setup and hold repair on its
+       parasitics at SS and FF, with ``scan_en`` left free so that the
+       chains get their hold buffers; the chain inputs ``scan_in`` get
+       20 ps more hold margin, since their first flops see the whole skew
+       to the reference register; hold is repaired once more after
+       legalization
    * - route
      - detailed route, then plain fillers of each threshold voltage
    * - eco
-     - extraction of the routed block, then a buffer at each port that
-       still meets logic or a flop, slew repair with 20% margin, hold
-       repair with 2 ps margin and setup repair, all on the extracted
-       wires; only new and resized cells are legalized, and the nets of
-       those cells and of the cells they touch lose their wires and are
-       routed again, since the router finds no access to pins beside a
-       new cell on wires it kept (DRT-1231)
+     - extraction of the routed block, a buffer at each port that still
+       meets logic or a flop, then repair on the extracted wires, first by
+       threshold voltage alone, which keeps every wire: a faster driver of
+       the same outline on a net within 5% of its slew limit, setup swaps
+       to 12 ps, and buffers and inverters on paths short of hold moved to
+       RVT where setup keeps 12 ps. Then, only for what is left, slew
+       buffers where a pin stays within 2% of its limit, setup sizing and
+       hold buffers to 1 ps. Only new and resized cells are legalized, and
+       the nets of those cells and of the cells they touch lose their
+       wires and are routed again, since the router finds no access to
+       pins beside a new cell on wires it kept (DRT-1231); where nothing
+       was placed, nothing is routed
    * - finish
      - the final database, DEF, netlist with distinct instance and net
        names, SPEF, GDS, and the reports at SS and FF
