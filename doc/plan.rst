@@ -710,9 +710,9 @@ delays agree to the rounding; the 2 ps cover the setup and hold times,
 which the model takes from the kit's tables at the slews and arc conditions
 that OpenSTA's model writer sees, and which differ by up to about 2 ps
 between neighboring slews or between the scan conditions of one flop's arc.
-Five ports end their worst path under a bound that ignores clock latency
-(``rst_n``, ``cfg_rst_n`` and the three chain inputs whose first flop is on
-``cfg_clk``). A model cannot repeat such a bound, since its arcs hold the
+Three ports end their worst path under a bound that ignores clock latency
+(``rst_n``, ``cfg_rst_n`` and ``scan_in[0]``, the one chain input whose
+first flop is on ``cfg_clk``). A model cannot repeat such a bound, since its arcs hold the
 block's clock tree, so the check asks only that the model has the path.
 
 ``make check-abstract`` holds the abstract to the final DEF: the die size,
