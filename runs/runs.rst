@@ -10,8 +10,10 @@ block after the ECO, signed off at commit 554e664; the release row is
 that block rebuilt from an empty build folder and signed off with the
 release bars. The routed row of commit 11de528 is the flow's extraction
 before the ECO of release 1.1. The rows of commit a058b8f are the first
-block of the RTL with R23's fix. DRC counts the router's markers. Area is standard
-cells and SRAMs.
+block of the RTL with R23's fix; its routed row is the flow's extraction,
+and the row of commit ceefdaf is that block after the ECO, rebuilt at
+commit 3918111 and signed off with ``--record`` at commit 7593876. DRC
+counts the router's markers. Area is standard cells and SRAMs.
 
 ======== ========== ========== ======== ======== ========= ===== =========== ===========================
 Commit   Stage      WNS (ps)   TNS (ps) Hold(ps) Overflow  DRC   Area (um2)  Record
@@ -44,5 +46,6 @@ ca4a500  release    +11.0      0        +0.6     0         0     21,778      rel
 a058b8f  placement  -1.2       -1.2     not run  not run   --    20,654      route-a058b8f.rst
 a058b8f  clock tree +13.8      0        +2.5     --        --    --          route-a058b8f.rst
 a058b8f  global rt  +9.9       0        +5.0     0         --    --          route-a058b8f.rst
-a058b8f  routed     --         --       --       --        0     --          route-a058b8f.rst
+a058b8f  routed     +39.3      0        -0.7     0         0     --          route-a058b8f.rst
+ceefdaf  ECO        +38.4      0        +1.3     0         0     21,210      route-a058b8f.rst
 ======== ========== ========== ======== ======== ========= ===== =========== ===========================

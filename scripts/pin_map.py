@@ -31,7 +31,8 @@ def read_lef(path):
     in_obstruction = False
     layer = None
     for number, line in enumerate(path.read_text().splitlines(), 1):
-        words = line.replace(";", " ").split()
+        # LEF comments run from '#' to the end of the line.
+        words = line.split("#", 1)[0].replace(";", " ").split()
         if not words:
             continue
         keyword = words[0]

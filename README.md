@@ -2,43 +2,45 @@
 
 Saltpeter-FBC (`fbc`) is a fixed-ratio 2:1 compressor for HDR frame buffers on a display writeback path. It takes 32x32-pixel tiles of RGBA half-float pixels on a 256-bit stream, codes each 4x4 block as one 512-bit word in the best of four modes, and sends the words on a 128-bit stream toward LPDDR5X. It is one flat ASAP7 block at 1066.67 MHz with eight `fakeram7_64x256` SRAMs and a 200 MHz register port.
 
-<img src="runs/release-1.0.png" width="180" alt="routed fbc">
+<img src="runs/route-a058b8f.png" width="180" alt="routed fbc">
 
-The routed block of release 1.0 (runs/release-1.0.rst): the SRAM columns sit on the west and east edges, the logic in the channel between them and in the south band; M4 wiring shows in purple, the M9 supply straps in orange.
+The routed block of release 1.1 (runs/route-a058b8f.rst): the SRAM columns sit on the west and east edges, the logic in the channel between them and in the south band; M4 wiring shows in purple, the M9 supply straps in orange.
 
-## Status: release 1.0; release 1.1 in progress
+## Status: release 1.1 passes sign-off; the release run is open
 
-Release 1.1 changes the RTL once and the layout flow. The RTL change (commit da00513, design review R23) puts a synchronizer between each reset and the registers that it leaves in place: a register-port reset that fell inside the setup window of the core's mask flops could load some bits of an announced mask and not others. The bench gains `+test=mask_reset`, which sweeps a register-port reset across a mask write's announcement; built with a probe that asserts that the mask's load enable changes only at `clk` edges, it is the check of a thirteenth fault in sign-off's faults check, since the bench's run list in design.json already holds the twelve runs that sign-off allows. The flow changes are scan chains stitched by clock branch, the `out_ready` paths repaired with 20 ps of setup to spare, parasitics read before and after the constraints, and an ECO that repairs by threshold voltage before it places a cell, so that a repair of swaps alone keeps every wire (runs/release-1.1.rst for the flow's first build, runs/route-a058b8f.rst for this one). The block with the new RTL was built at commit a058b8f through global route: no overflow, setup +9.9 ps and hold +5.0 ps in the flow's own timing, 1,864 hold buffers. Its detailed route ended clean after 4 h 34 min, on a machine that ran every stage about twice as slowly as the one of the first build; the ECO on it closed hold by 15 swaps to RVT with no buffer, but put 3 slew buffers on nets within 5% of their limit, which calls for a route of hours, and it was stopped there. There is no final block of the new RTL, so nothing of release 1.1 is signed off, and the figures below are release 1.0's, from the RTL before R23's fix.
+Release 1.1 passes `signoff run --record`; its run with the release bars has not yet ended. It changes the RTL once and the layout flow. The RTL change (commit da00513, design review R23) puts a synchronizer between each reset and the registers that it leaves in place: a register-port reset that fell inside the setup window of the core's mask flops could load some bits of an announced mask and not others. The bench gains `+test=mask_reset`, which sweeps a register-port reset across a mask write's announcement; built with a probe that asserts that the mask's load enable changes only at `clk` edges, it is the check of a thirteenth fault in sign-off's faults check, since the bench's run list in design.json already holds the twelve runs that sign-off allows. The flow changes are scan chains stitched by clock branch, the `out_ready` paths repaired with 20 ps of setup to spare, slew and capacitance repaired with 20% to spare at global route, parasitics read before and after the constraints, and an ECO that repairs by threshold voltage before it places a cell: on this block it made 1 slew swap and 15 hold swaps, placed no cell and removed no wire.
 
-Release 1.0 is signed off. In a fresh clone whose build folder started empty, `make signoff` built the block, and `signoff run signoff/fbc.toml --release` ended in SIGNOFF PASS on it at commit ca4a500, in `func` and `shift` at SS, TT and FF, comparing its figures with runs/signoff.csv, which the `--record` run on the same block (commit f6965d1, also SIGNOFF PASS) wrote; a plain `make signoff` at commit 0f141ca on the same build passes sign-off too. The figures below come from those runs and the project's checks on the same block (runs/release-1.0.rst); doc/release_notes.rst lists what the release contains. The rebuild reproduced every stage database of the fourth routed block (runs/route-a1098c2.rst) byte for byte.
+The block was built from an empty build folder at commit 3918111 with `make finish` at the default thread counts (runs/route-a058b8f.rst); its stage figures and hand-off views equal those of an earlier build of the same flow, lost with its machine before sign-off. On it, `signoff run signoff/fbc.toml --record` at commit 7593876 ended in SIGNOFF PASS (30 checks passed, faults 13 of 13) and wrote runs/signoff.csv. The run with `--release`, started at commit 7e08ca1, did not finish: the machine was replaced while it ran, with the build folder. The figures below come from those runs and the project's checks on the same block; doc/release_notes.rst lists what the release contains.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS, `func` | 0 ps | +11.0 ps | sign-off |
-| Hold at SS, TT and FF | 0 ps | +0.6 ps at FF | sign-off |
+| Setup at SS, `func` | 0 ps | +38.4 ps | sign-off |
+| Hold at SS, TT and FF | 0 ps | +1.3 ps at FF | sign-off |
 | Throughput | 64/`LANES` cycles a block | 8.0 at 8 lanes | sign-off goals, workload run |
 | Latency, read to first beat | 24 cycles | 20 | sign-off goals, workload run |
-| Cells | about 50,000 placed | 43,378 logic cells; 58,604 placed with clock tree, port and hold buffers, no taps | `make check-slvt`, sign-off |
+| Cells | about 50,000 placed | 43,741 synthesized; 50,765 placed with repair, clock tree, port and hold buffers, no taps | sign-off, `make report-cells` |
 | Die area | 38,818 um2 | 38,817.8 um2 (140.40 x 276.48 um) | sign-off goals |
-| Starting utilization | 54% | 54.17% | `make check-utilization` |
-| Clock gating | 90% of flops | 97.97% of 11,988 | `make check-gating` |
-| SLVT share | 35% of cells | 3.45% | `make check-slvt` |
-| Insertion delay, skew at SS | 350 ps, 80 ps | 341.3 ps, 64.6 ps routed and extracted (the figure of record); 344.2 ps, 62.8 ps estimated on the clock-tree database | `make check-clock-tree` |
+| Starting utilization | 54% | 54.26% | `make check-utilization` |
+| Clock gating | 90% of flops | 97.92% of 11,994 | `make check-gating` |
+| SLVT share | 35% of cells | 3.76% | `make check-slvt` |
+| Insertion delay, skew at SS | 350 ps, 80 ps | 327.0 ps, 64.5 ps routed and extracted (the figure of record); 335.1 ps, 66.0 ps estimated on the clock-tree database | `make check-clock-tree` |
 | No unknown control output after reset | 0 | 0 on the RTL, the synthesized and the final netlist | `make check-four-state` |
 | Scan shift through 16 chains | 16 | 16 on the final netlist | `make check-scan` |
-| Idle power | 15% of full load | 10.9% (27.1 mW full load, standard cells at TT) | `make check-power` |
-| Quarter-load power, one beat in eight (a quarter of full load at 8 lanes) | 40% of full load | 33.0% | `make check-power` |
+| Idle power | 15% of full load | 11.1% (26.5 mW full load, standard cells at TT) | `make check-power` |
+| Quarter-load power, one beat in eight (a quarter of full load at 8 lanes) | 40% of full load | 33.2% | `make check-power` |
 | Quarter-load power, one input beat in four (the specification's definition) | 40% of full load | 55.1%, **missed** | `make check-power` |
-| Static IR drop | 3% a rail | 1.35% VDD, 1.32% VSS | sign-off |
+| Static IR drop | 3% a rail | 1.35% VDD, 1.30% VSS | sign-off |
 | DRC, LVS | no marker beyond a stock block's | 0, clean | sign-off |
-| Design review faults | each caught | 12 of 12 | sign-off faults |
-| Hand-off views | abstract true to the layout; models within 2 ps of the block at SS and FF | every port and layer matches; worst +1.42 ps (hold at `cfg_addr[2]`, SS) | `make check-abstract`, `make check-models` |
+| Design review faults | each caught | 13 of 13 | sign-off faults |
+| Hand-off views | abstract true to the layout; models within 2 ps of the block at SS and FF | every port and layer matches; worst +0.49 ps (setup at `out_ready`, FF) | `make check-abstract`, `make check-models` |
 
 Closed: the specification, the reference model, the RTL and its testbenches (coverage 100% of lines and branches), synthesis, floorplan, power grid, scan stitching, placement, the clock tree, routing, the timing ECO, GDS, the hand-off views and notes, and sign-off.
 
-Open: quarter-load power at one input beat in four, 55.1% against 40% (signoff/pending). At 8 lanes full load is one input beat in two, so the specification's quarter-load run is half of this block's full load; the run at a quarter of full load meets the limit. `make check-power`, and so `make check-targets` and `make signoff`, report this miss and exit with an error. One mutant survives: the register port's resend flag reset to 1 re-announces the mask the core already holds, which no port or register can show.
+Open: quarter-load power at one input beat in four, 55.1% against 40% (signoff/pending). At 8 lanes full load is one input beat in two, so the specification's quarter load run is half of this block's full load; the run at a quarter of full load meets the limit. `make check-power`, and so `make check-targets` and `make signoff`, report this miss and exit with an error. Two mutants survive: the register port's resend flag reset to 1 re-announces the mask the core already holds, which no port or register can show; and the second flop of the register-port reset's `clk` synchronizer with its asynchronous set tied off asserts that reset one `clk` edge late, which no test shows at the ports. The `+test=mask_reset` run is not in sign-off's bench (sign-off allows twelve runs), only in the thirteenth fault's check.
 
-Known limits, written out in doc/handoff.rst: the SRAM has a typical view only, derated by 10%; no capture mode is constrained, and a capture with both clocks pulsed together would see the skew between the two trees (about 200 ps) on the functional crossings; neither mode times `scan_en` changes.
+Known limits, written out in doc/handoff.rst: the SRAM has a typical view only, derated by 10%; no capture mode is constrained, and a capture with both clocks pulsed together would see the skew between the two trees (about 170 ps) on the functional crossings; neither mode times `scan_en` changes.
+
+Release 1.0 (commit ca4a500, RTL of commit 31429ec) was signed off with the release bars on its own block; its figures are in runs/release-1.0.rst.
 
 ## RTL freeze
 
@@ -49,7 +51,7 @@ The RTL (rtl/ and design.json) is frozen at commit da00513, its last change, mad
 - doc/plan.rst: the plan, with the pipeline, floorplan, clocking and power grid.
 - doc/interface.rst: everything seen at the ports and registers, the arithmetic of the modes and the code-word layouts.
 - doc/design_review.rst: the review table.
-- doc/release_notes.rst: what release 1.0 contains, its figures, open items and known limits.
+- doc/release_notes.rst: what each release contains, its figures, open items and known limits.
 - doc/handoff.rst: the hand-off notes for the SoC, with the pin map, clock latencies, supplies, port budgets, resets, power, test interface and open items.
 - runs/: the table of runs and a record of each.
 
@@ -82,7 +84,7 @@ Stage times are measured runs, not bounds. On 15-core, 48 GB machines of one kin
 |---|---|---|---|---|
 | release 1.0 rebuild (runs/release-1.0.rst) | 3 h 31 min | 1 h 38 min, 30.2 GB | 1 h 35 min, 35.3 GB | 22 min at 8 jobs, 11.8 GB |
 | release 1.0, rebuilt on a second machine of the kind | 4 h 41 min | 1 h 59 min, 31.1 GB | 2 h 18 min, 35.4 GB | 53 min at 4 jobs |
-| release 1.1 flow (runs/release-1.1.rst) | not finished | 2 h 32 min, 31.9 GB | not finished | not run |
-| release 1.1 with R23's RTL, on a slower machine (runs/route-a058b8f.rst) | not finished | 4 h 34 min, 30.1 GB | not finished | not run |
+| release 1.1 flow, first build (runs/release-1.1.rst) | not finished | 2 h 32 min, 31.9 GB | not finished | not run |
+| release 1.1, rebuilt at commit 3918111 (runs/route-a058b8f.rst) | 5 h 18 min | 4 h 34 min, 30.0 GB | 6 min 19 s, 5.4 GB, no route | 41 min at 11 jobs, 11.5 GB |
 
-The hand-off views take about 6 minutes and the project's checks about 16 (runs/release-1.0.rst).
+The hand-off views take about 6 minutes and the project's checks about 16 (runs/release-1.0.rst); on release 1.1's machine the views took 5 minutes at three sessions side by side.
