@@ -11,7 +11,9 @@ Release 1.1
 
 Release 1.1 was built from an empty build folder at commit 3918111, and
 passed sign-off with ``--record`` at commit 7593876 (run record Route
-a058b8f); its run with the release bars has not yet ended. It differs from release 1.0 in
+a058b8f). Built again from an empty build folder at commit 19c2a7c, with
+the same figures, it passed sign-off with the release bars at that commit.
+It differs from release 1.0 in
 these parts:
 
 =============================== ================================================================
@@ -62,8 +64,11 @@ die                               140.40 x 276.48 um        sign-off
 DRC, LVS                          0 markers beyond a stock  sign-off
                                   block's, clean
 faults                            13 of 13 caught           sign-off faults
-mutants                           29 of 30, control 19 of   sign-off mutants
-                                  20
+mutants                           29 of 30, control 19 of   sign-off mutants, ``--record``
+                                  20, with every bench;
+                                  28 of 30, control 17 of   sign-off mutants, ``--release``
+                                  20, by the design's own
+                                  bench alone
 ================================= ========================= =====================================
 
 Open items
@@ -81,7 +86,9 @@ surviving mutants             29 of 30, control 19  the register port's resend f
                                                     reset's ``clk`` synchronizer with the second
                                                     flop's asynchronous set tied off asserts one
                                                     ``clk`` edge late, which no test shows at the
-                                                    ports
+                                                    ports; by the design's own bench alone three
+                                                    more control mutants survive, each holding a
+                                                    clock gate's enable high
 ``mask_reset`` outside the    --                    sign-off's bench allows twelve runs and
 bench                                               design.json holds twelve, so the test runs only
                                                     as the check of fault r23

@@ -242,6 +242,7 @@ rules), levels and record; 41 min 11 s, 11.5 GB peak. It wrote
 runs/signoff.csv (commit 7e08ca1). The run with the release bars,
 ``signoff run signoff/fbc.toml --release`` at commit 7e08ca1, did not
 finish: the machine, with the build folder, was replaced while it ran.
+It ended on the third build (section Third build): SIGNOFF PASS.
 
 ============ ========== ========== =================================================
 Mode, corner Setup (ps) Hold (ps)  Worst hold path
@@ -296,10 +297,56 @@ check-models             PASS    worst disagreement +0.49 ps (setup, ``out_ready
 
 The power check ran a second time on its own, since its first run had
 overlapped the start of a second copy of the checks that was stopped; that
-second run was lost with the machine before it ended.
+second run was lost with the machine before it ended. On the third build
+``make check-targets`` ran whole, beside the release run, with the same
+verdicts and figures as the table.
 ``make pin-map`` stopped on the abstract's first line, a LEF comment, which
 scripts/pin_map.py now skips; the regenerated tables differ from the
 committed ones only in the obstruction's north edge (275.123 um).
+
+Third build
+-----------
+
+That machine was also replaced, and a third machine of the kind built the
+block again from an empty build folder at commit 19c2a7c, by ``make
+finish`` at the default thread counts, then ``make views``. Every stage
+gave the same figures as the first two builds: the router's markers after
+each pass (24,053, 4,153, 3,327, 171, 12, 1, 1, 0), 544,366 um of wire and
+631,862 vias, and an ECO of 1 slew swap (``place4122``, L to SL) and 15
+hold swaps that placed no cell. The views equal the committed ones byte
+for byte. While placement, the clock tree and the first routing pass ran,
+sign-off's function checks ran beside them at 6 jobs; nothing else shared
+the machine.
+
+=========== ======== ============= =======
+Stage       Threads  Time          Peak
+=========== ======== ============= =======
+synthesis   1        1 min 26 s    0.4 GB
+floorplan   4        20 s          0.6 GB
+place       4        7 min 10 s    1.9 GB
+cts         4        6 min 55 s    1.6 GB
+groute      4        10 min 6 s    2.4 GB
+route       12       4 h 26 min    31.1 GB
+extract     4        1 min 11 s    0.9 GB
+eco         12       8 min 47 s    5.4 GB
+finish      4        5 min 11 s    3.0 GB
+stream      1        36 s          1.0 GB
+=========== ======== ============= =======
+
+The routing passes took 49 min 51 s, 1 h 21 min, 1 h 0 min, 43 min 34 s,
+22 min 28 s, 23 s, 20 s and 1 min 13 s. The views took 5 min 36 s.
+
+``signoff run signoff/fbc.toml --release`` at commit 19c2a7c, at 11 jobs
+with ``make check-targets`` beside it: SIGNOFF PASS, 31 checks passed, not
+applicable frozen, antenna and levels; 39 min 43 s, 11.5 GB peak. Record
+compared its 23 figures with runs/signoff.csv, all within 2%; setup,
+hold, IR drop, power and wire equal the table above. At a release the
+mutant figures are the design's own bench's alone: 28 of 30 and 17 of 20
+control mutants. Beside the two survivors above, three mutants (one
+general, two control) survive that bench, each holding a clock gate's
+enable high (the fallback encoder's input gate, the error tree's total
+gate and the gate of exponent ``lane_stage[3]``); no output of that bench
+shows it.
 
 Open
 ----

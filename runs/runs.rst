@@ -12,7 +12,9 @@ release bars. The routed row of commit 11de528 is the flow's extraction
 before the ECO of release 1.1. The rows of commit a058b8f are the first
 block of the RTL with R23's fix; its routed row is the flow's extraction,
 and the row of commit ceefdaf is that block after the ECO, rebuilt at
-commit 3918111 and signed off with ``--record`` at commit 7593876. DRC
+commit 3918111 and signed off with ``--record`` at commit 7593876; its
+release row is that block built a third time and signed off with the
+release bars at commit 19c2a7c. DRC
 counts the router's markers. Area is standard cells and SRAMs.
 
 ======== ========== ========== ======== ======== ========= ===== =========== ===========================
@@ -48,4 +50,5 @@ a058b8f  clock tree +13.8      0        +2.5     --        --    --          rou
 a058b8f  global rt  +9.9       0        +5.0     0         --    --          route-a058b8f.rst
 a058b8f  routed     +39.3      0        -0.7     0         0     --          route-a058b8f.rst
 ceefdaf  ECO        +38.4      0        +1.3     0         0     21,210      route-a058b8f.rst
+19c2a7c  release    +38.4      0        +1.3     0         0     21,210      route-a058b8f.rst
 ======== ========== ========== ======== ======== ========= ===== =========== ===========================

@@ -6,11 +6,11 @@ Saltpeter-FBC (`fbc`) is a fixed-ratio 2:1 compressor for HDR frame buffers on a
 
 The routed block of release 1.1 (runs/route-a058b8f.rst): the SRAM columns sit on the west and east edges, the logic in the channel between them and in the south band; M4 wiring shows in purple, the M9 supply straps in orange.
 
-## Status: release 1.1 passes sign-off; the release run is open
+## Status: release 1.1 signed off
 
-Release 1.1 passes `signoff run --record`; its run with the release bars has not yet ended. It changes the RTL once and the layout flow. The RTL change (commit da00513, design review R23) puts a synchronizer between each reset and the registers that it leaves in place: a register-port reset that fell inside the setup window of the core's mask flops could load some bits of an announced mask and not others. The bench gains `+test=mask_reset`, which sweeps a register-port reset across a mask write's announcement; built with a probe that asserts that the mask's load enable changes only at `clk` edges, it is the check of a thirteenth fault in sign-off's faults check, since the bench's run list in design.json already holds the twelve runs that sign-off allows. The flow changes are scan chains stitched by clock branch, the `out_ready` paths repaired with 20 ps of setup to spare, slew and capacitance repaired with 20% to spare at global route, parasitics read before and after the constraints, and an ECO that repairs by threshold voltage before it places a cell: on this block it made 1 slew swap and 15 hold swaps, placed no cell and removed no wire.
+Release 1.1 is signed off. It changes the RTL once and the layout flow. The RTL change (commit da00513, design review R23) puts a synchronizer between each reset and the registers that it leaves in place: a register-port reset that fell inside the setup window of the core's mask flops could load some bits of an announced mask and not others. The bench gains `+test=mask_reset`, which sweeps a register-port reset across a mask write's announcement; built with a probe that asserts that the mask's load enable changes only at `clk` edges, it is the check of a thirteenth fault in sign-off's faults check, since the bench's run list in design.json already holds the twelve runs that sign-off allows. The flow changes are scan chains stitched by clock branch, the `out_ready` paths repaired with 20 ps of setup to spare, slew and capacitance repaired with 20% to spare at global route, parasitics read before and after the constraints, and an ECO that repairs by threshold voltage before it places a cell: on this block it made 1 slew swap and 15 hold swaps, placed no cell and removed no wire.
 
-The block was built from an empty build folder at commit 3918111 with `make finish` at the default thread counts (runs/route-a058b8f.rst); its stage figures and hand-off views equal those of an earlier build of the same flow, lost with its machine before sign-off. On it, `signoff run signoff/fbc.toml --record` at commit 7593876 ended in SIGNOFF PASS (30 checks passed, faults 13 of 13) and wrote runs/signoff.csv. The run with `--release`, started at commit 7e08ca1, did not finish: the machine was replaced while it ran, with the build folder. The figures below come from those runs and the project's checks on the same block; doc/release_notes.rst lists what the release contains.
+The block was built from an empty build folder at commit 3918111 with `make finish` at the default thread counts (runs/route-a058b8f.rst); its stage figures and hand-off views equal those of an earlier build of the same flow, lost with its machine before sign-off. On it, `signoff run signoff/fbc.toml --record` at commit 7593876 ended in SIGNOFF PASS (30 checks passed, faults 13 of 13) and wrote runs/signoff.csv. That machine was replaced before the run with the release bars ended. The block was built a third time from an empty build folder, at commit 19c2a7c, with the same stage figures, routing markers, wire, vias and ECO, and views equal byte for byte to the committed ones; on it `signoff run signoff/fbc.toml --release` at commit 19c2a7c ended in SIGNOFF PASS (31 checks passed, the record's 23 figures within 2%, faults 13 of 13). The figures below come from those runs and the project's checks on the same block; doc/release_notes.rst lists what the release contains.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -36,7 +36,7 @@ The block was built from an empty build folder at commit 3918111 with `make fini
 
 Closed: the specification, the reference model, the RTL and its testbenches (coverage 100% of lines and branches), synthesis, floorplan, power grid, scan stitching, placement, the clock tree, routing, the timing ECO, GDS, the hand-off views and notes, and sign-off.
 
-Open: quarter-load power at one input beat in four, 55.1% against 40% (signoff/pending). At 8 lanes full load is one input beat in two, so the specification's quarter load run is half of this block's full load; the run at a quarter of full load meets the limit. `make check-power`, and so `make check-targets` and `make signoff`, report this miss and exit with an error. Two mutants survive: the register port's resend flag reset to 1 re-announces the mask the core already holds, which no port or register can show; and the second flop of the register-port reset's `clk` synchronizer with its asynchronous set tied off asserts that reset one `clk` edge late, which no test shows at the ports. The `+test=mask_reset` run is not in sign-off's bench (sign-off allows twelve runs), only in the thirteenth fault's check.
+Open: quarter-load power at one input beat in four, 55.1% against 40% (signoff/pending). At 8 lanes full load is one input beat in two, so the specification's quarter load run is half of this block's full load; the run at a quarter of full load meets the limit. `make check-power`, and so `make check-targets` and `make signoff`, report this miss and exit with an error. Mutants: with the design's own bench alone, which binds at a release, sign-off's bench catches 28 of 30 and 17 of 20 control mutants; beside the two below, three survivors (one general, two control) hold a clock gate's enable high: the fallback encoder's input gate, the error tree's total gate and the gate of exponent `lane_stage[3]`; no output of that bench shows it. Two mutants survive every bench: the register port's resend flag reset to 1 re-announces the mask the core already holds, which no port or register can show; and the second flop of the register-port reset's `clk` synchronizer with its asynchronous set tied off asserts that reset one `clk` edge late, which no test shows at the ports. The `+test=mask_reset` run is not in sign-off's bench (sign-off allows twelve runs), only in the thirteenth fault's check.
 
 Known limits, written out in doc/handoff.rst: the SRAM has a typical view only, derated by 10%; no capture mode is constrained, and a capture with both clocks pulsed together would see the skew between the two trees (about 170 ps) on the functional crossings; neither mode times `scan_en` changes.
 
@@ -86,5 +86,6 @@ Stage times are measured runs, not bounds. On 15-core, 48 GB machines of one kin
 | release 1.0, rebuilt on a second machine of the kind | 4 h 41 min | 1 h 59 min, 31.1 GB | 2 h 18 min, 35.4 GB | 53 min at 4 jobs |
 | release 1.1 flow, first build (runs/release-1.1.rst) | not finished | 2 h 32 min, 31.9 GB | not finished | not run |
 | release 1.1, rebuilt at commit 3918111 (runs/route-a058b8f.rst) | 5 h 18 min | 4 h 34 min, 30.0 GB | 6 min 19 s, 5.4 GB, no route | 41 min at 11 jobs, 11.5 GB |
+| release 1.1, third build at commit 19c2a7c, release run | 5 h 8 min | 4 h 26 min, 31.1 GB | 8 min 47 s, 5.4 GB, no route | 40 min at 11 jobs, 11.5 GB |
 
 The hand-off views take about 6 minutes and the project's checks about 16 (runs/release-1.0.rst); on release 1.1's machine the views took 5 minutes at three sessions side by side.
