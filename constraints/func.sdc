@@ -61,11 +61,16 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # Resets assert asynchronously and are released through two-flop
 # synchronizers in both domains. Through the synchronizers' asynchronous
 # arcs the assertion reaches the handshake outputs that the reset forces low,
-# registers that the reset clears, and the first stage of a further
-# synchronizer wherever a register that the reset leaves in place loads
-# under it: the core's mask, and the register port's toggle, resend flag and
-# clock gates. One period of its own clock bounds that way, so that the
-# neighbor sees the outputs low at the next edge within its own budget.
+# registers that the reset clears, the clock gates of the input stage's pixel
+# register, and the first stage of a further synchronizer wherever another
+# register that the reset leaves in place loads under it: the core's mask,
+# and the register port's toggle, resend flag and clock gates. One period of
+# its own clock bounds that way, so that the neighbor sees the outputs low at
+# the next edge within its own budget.
+# The pixel register may load a torn beat at the edge at which rst_n falls.
+# That value reaches at most one write into a tile-buffer set that the reset
+# empties, every set is written whole before it is read, and the next beat
+# taken reloads the register.
 set_max_delay -ignore_clock_latency 937.5 -from [get_ports rst_n]
 # Likewise for the register port reset, on cfg_clk
 set_max_delay -ignore_clock_latency 5000 -from [get_ports cfg_rst_n]

@@ -235,7 +235,11 @@ row gives it at 8 lanes, with the 16-lane case in which it was found.
        signals that change at clock edges: the register-port reset reaches
        the core's mask enable, and each reset reaches the register port's
        toggle, resend flag and clock gates, through a two-flop synchronizer
-       of its own. The toggle's path stays a stage longer.
+       of its own. The toggle's path stays a stage longer. The one exception
+       is the input stage's pixel register, whose clock gates the core
+       reset reaches at once through ``pix_ready``: a beat torn at the
+       asserting edge reaches at most one write into a tile-buffer set that
+       the reset empties, and the next beat taken reloads the register.
      - ``+test=mask_reset`` built with the bench's probe of the load enable
        (``FBC_TB_MASK_PROBE``), which asserts that it changes only at
        ``clk`` edges; fault ``r23_mask_load_under_config_reset``

@@ -44,7 +44,7 @@ reason = "scan flops and chains are inserted after placement; the RTL ties scan_
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each released through a two-flop synchronizer in each clock domain; the assertion reaches only registers that the reset sets or clears, outputs that it forces low, and the first stage of a further synchronizer ahead of every register that the reset leaves in place"
+reason = "asynchronous reset pins, each released through a two-flop synchronizer in each clock domain; the assertion reaches only registers that the reset sets or clears, outputs that it forces low, the clock gates of the input stage's pixel register, whose value at the asserting edge reaches at most one write into a tile-buffer set that the reset empties and which the next beat taken reloads, and the first stage of a further synchronizer ahead of every other register that the reset leaves in place"
 
 [[crossing]]
 scheme = "synchroniser"
