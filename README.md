@@ -10,7 +10,7 @@ The routed block of release 1.1 (runs/route-a058b8f.rst): the SRAM columns sit o
 
 Release 1.1 is signed off. It changes the RTL once and the layout flow. The RTL change (commit da00513, design review R23) puts a synchronizer between each reset and the registers that it leaves in place: a register-port reset that fell inside the setup window of the core's mask flops could load some bits of an announced mask and not others. The bench gains `+test=mask_reset`, which sweeps a register-port reset across a mask write's announcement; built with a probe that asserts that the mask's load enable changes only at `clk` edges, it is the check of a thirteenth fault in sign-off's faults check, since the bench's run list in design.json already holds the twelve runs that sign-off allows. The flow changes are scan chains stitched by clock branch, the `out_ready` paths repaired with 20 ps of setup to spare, slew and capacitance repaired with 20% to spare at global route, parasitics read before and after the constraints, and an ECO that repairs by threshold voltage before it places a cell: on this block it made 1 slew swap and 15 hold swaps, placed no cell and removed no wire.
 
-The block was built from an empty build folder at commit 3918111 with `make finish` at the default thread counts (runs/route-a058b8f.rst); its stage figures and hand-off views equal those of an earlier build of the same flow, lost with its machine before sign-off. On it, `signoff run signoff/fbc.toml --record` at commit 7593876 ended in SIGNOFF PASS (30 checks passed, faults 13 of 13) and wrote runs/signoff.csv. That machine was replaced before the run with the release bars ended. The block was built a third time from an empty build folder, at commit 19c2a7c, with the same stage figures, routing markers, wire, vias and ECO, and views equal byte for byte to the committed ones; on it `signoff run signoff/fbc.toml --release` at commit 19c2a7c ended in SIGNOFF PASS (31 checks passed, the record's 23 figures within 2%, faults 13 of 13). The figures below come from those runs and the project's checks on the same block; doc/release_notes.rst lists what the release contains.
+The block was built from an empty build folder at commit 3918111 with `make finish` at the default thread counts (runs/route-a058b8f.rst); its stage figures and hand-off views equal those of an earlier build of the same flow, lost with its machine before sign-off. On it, `signoff run signoff/fbc.toml --record` at commit 7593876 ended in SIGNOFF PASS (30 checks passed, faults 13 of 13) and wrote runs/signoff.csv. That machine was replaced before the run with the release bars ended. The block was built a third time from an empty build folder, at commit 19c2a7c, with the same stage figures, routing markers, wire, vias and ECO, and views equal byte for byte to the committed ones; on it `signoff run signoff/fbc.toml --release` at commit 19c2a7c ended in SIGNOFF PASS (31 checks passed, the record's 23 figures within 2%, faults 13 of 13). The figures below come from those runs and the project's checks on the same block; doc/release_notes.rst lists what the release contains. Commit 50f4755 changes text alone: the reset crossing's reason in signoff/fbc.toml, a comment in the functional constraints, design review R23 and a pending row. The block was not built again for it. On the block of commit 19c2a7c, `signoff run --only crossings` and `--only sdc,exceptions,constrained` at commit 50f4755 passed every item, and CI passed in a fresh clone of that commit.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
